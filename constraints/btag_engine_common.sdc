@@ -29,10 +29,16 @@ set_input_delay {*}$core_clock -min 0.0 $bus_inputs
 
 # Result word
 # Captured by the slice input register in the spine under the engine, on the
-# same budget as the inputs.
+# same budget as the inputs. That register sits behind the slice's clock gate
+# and three buffer levels, and flat timing of the first release build had it
+# clocked 0.15 ns after the engine's mean arrival at ff, so the outside needs
+# the result held 0.1 ns past the mean, besides the hold uncertainty. The
+# engine's own path, clock to output and its output buffer, is about 0.27 ns
+# there.
 set result_outputs [get_ports {res_valid res_data*}]
+set result_hold 0.1
 set_output_delay {*}$core_clock -max [expr {0.4 * $clk_period}] $result_outputs
-set_output_delay {*}$core_clock -min 0.0 $result_outputs
+set_output_delay {*}$core_clock -min [expr {-$result_hold}] $result_outputs
 
 # Register ring
 # The previous ring node's output register is at most one engine pitch

@@ -87,6 +87,11 @@ set budget(ring_clk,input) [expr {0.4 * 100.0}]
 set budget(ring_clk,output) [expr {0.5 * 100.0}]
 set setup_uncertainty 0.4
 set hold_uncertainty 0.05
+
+# Hold past the mean clock arrival that an output keeps for the outside, the
+# negative of its minimum output delay: 0.1 ns on the result word, nothing
+# elsewhere
+set output_hold {result 0.1}
 set period(clk) 12.5
 set period(ring_clk) 100.0
 
@@ -215,7 +220,7 @@ proc register_behind {driver} {
 # count the engine's own wire from its pin as outside, which errs on the
 # safe side. On the hold side an input must reach the engine's first cells
 # no earlier than the mean, and an output must not be required later than
-# the mean and the hold uncertainty.
+# the mean, the hold uncertainty and the hold that the output keeps.
 set table [open $reports/bus_slack.txt w]
 set header [format "%-9s %-10s %-6s %-6s %4s %9s %9s %9s %9s %9s %9s" \
     bus engine leg dir bits setup hold used budget margin hold_side]
@@ -275,7 +280,8 @@ foreach {bus clock patterns} $buses {
                         lappend used_values [expr {$period($clock) + $centre - $setup_uncertainty - ($late + $setup_slack)}]
                     }
                     if {$early ne "" && $hold_slack ne ""} {
-                        lappend hold_side_values [expr {$centre + $hold_uncertainty - ($early - $hold_slack)}]
+                        set held [expr {[dict exists $output_hold $bus] ? [dict get $output_hold $bus] : 0.0}]
+                        lappend hold_side_values [expr {$centre + $hold_uncertainty + $held - ($early - $hold_slack)}]
                     }
                 }
             }
