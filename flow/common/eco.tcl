@@ -1,8 +1,18 @@
-# Post-route repair
+# Post-route repair, in three rounds
+# Round 1 (5_3_eco) repairs slew, balances the top's clock tree and repairs
+# hold on the routed database. Its legalization moves the resized cells, up
+# to 37 um in the top's dense logic, and their nets are routed again, some
+# with detours: on the first release build, three times the wire on one net
+# and over 1.7 ns of slew where 0.63 ns had been. Rounds 2 (5_4_eco) and 3
+# (5_5_eco) therefore each read the extraction of the round before and
+# repair slew and hold again, with fewer changes each time.
 
 set build_dir build/$::env(LEVEL)
 set reports $build_dir/reports
-set load_from $build_dir/5_route.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set from_stage [dict get {1 5_route 2 5_3_eco 3 5_4_eco} $round]
+set to_stage [dict get {1 5_3_eco 2 5_4_eco 3 5_5_eco} $round]
+set load_from $build_dir/$from_stage.odb
 
 # Load with the tree's mean arrival as the port reference
 set ::clock_tree_built 1
@@ -18,36 +28,93 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Read the routed wires of each corner, extracted in the sessions before
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_route_$corner.spef
+    read_spef -corner $corner $build_dir/${from_stage}_$corner.spef
 }
-report_corners 5_3_eco_before $reports
+report_corners ${to_stage}_before $reports
 
 # Note every cell's master, to find what the repair adds or resizes
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set ::clock_eco_nets {}
 
 # Route edits incrementally
 global_route -start_incremental
 
-# Size up drivers near the slew limit on the extracted wires
+# Repair slew on the extracted wires
 # The resizer's own repair ignores extracted wires, and saw none of the
-# slews over the limit that sign-off read. Every driver over 90% of
-# the level's limit, the kit's 1.5 ns in the engine and the SDC's 0.75 ns at
-# the top, takes the next stronger cell of its kind. A driver with no
-# stronger kind, such as the largest clock gate, gets a buffer beside it.
+# slews over the limit that sign-off read. Every driver whose net reaches
+# 90% of the level's limit at any pin, the kit's 1.5 ns in the engine and
+# the SDC's 0.75 ns at the top, takes the smallest stronger cell of its kind
+# that brings the net to 80% of the limit, timed on the same extracted
+# wires, which a resized cell keeps. Where no size reaches that, the top
+# keeps the strongest and adds a repeater on the wire. A clock buffer that is
+# already the largest is split instead: a copy beside the farther half of
+# its loads drives them, since a buffer behind it would only add delay.
 set slew_limit [dict get {btag_engine 1.5 btag_top 0.75} $level]
 set slew_threshold [expr {0.9 * $slew_limit}]
-set sized 0
-set buffered 0
+set slew_target [expr {0.8 * $slew_limit}]
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst && $slew < 1e20} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+proc size_up {inst net target} {
+    if {![regexp {^(.*_)([0-9]+)$} [get_property $inst ref_name] -> stem strength]} {
+        return ""
+    }
+    set choice ""
+    foreach size {1 2 4 8 12 16} {
+        if {$size <= $strength || ![llength [get_lib_cells -quiet */$stem$size]]} {
+            continue
+        }
+        replace_cell $inst [lindex [get_lib_cells */$stem$size] 0]
+        set choice $stem$size
+        if {[net_slew $net] <= $target} {
+            break
+        }
+    }
+    return $choice
+}
+set resized {}
+set violations {}
 foreach pin [get_pins -hierarchical * -filter "direction==output"] {
-    if {[get_property $pin slew_max] <= $slew_threshold} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
         continue
     }
+    set slew [net_slew $net]
+    if {$slew > $slew_threshold} {
+        lappend violations [list $pin $net $slew]
+    }
+}
+puts "eco: round $round, [llength $violations] nets at or over [format %.3f $slew_threshold] ns of slew"
+set sized 0
+set buffered 0
+set split 0
+foreach violation $violations {
+    lassign $violation pin net slew
     set inst [get_cells -of_objects $pin]
     set master [get_property $inst ref_name]
-    if {![regexp {^(.*_)([0-9]+)$} $master -> stem strength] || [string match "*sram*" $master]} {
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem strength] || [string match "*sram*" $master]
+        || $master eq "btag_engine"} {
+        puts "eco: [get_full_name $pin] slew [format %.3f $slew] ns on $master, left"
         continue
     }
 
@@ -55,39 +122,132 @@ foreach pin [get_pins -hierarchical * -filter "direction==output"] {
     # A clkbuf_16 buffered by another beside it drives the same load, so it
     # only adds delay: on the first pass that put 0.4 ns on the whole south
     # region after the tree's balance.
-    if {[llength [get_property $pin clocks]]
-        && ([get_property $pin slew_max] <= $slew_limit || $master eq "sky130_fd_sc_hd__clkbuf_16")} {
+    set clocked [llength [get_property $pin clocks]]
+    if {$clocked && $slew <= $slew_limit} {
         continue
     }
-    set choice ""
-    foreach size {2 4 8 12 16} {
-        if {$size > $strength && [llength [get_lib_cells -quiet */$stem$size]]} {
-            set choice $stem$size
-            break
-        }
-    }
-    if {$choice ne ""} {
-        puts "eco: [get_full_name $pin] slew [format %.3f [get_property $pin slew_max]] ns, $master to $choice"
-        replace_cell $inst [lindex [get_lib_cells */$choice] 0]
+    if {[size_up $inst $net $slew_target] ne ""} {
+        puts "eco: [get_full_name $pin] slew [format %.3f $slew] ns, $master to [get_property $inst ref_name], [format %.3f [net_slew $net]] ns"
+        lappend resized [get_full_name $inst]
         incr sized
-    } elseif {$level eq "btag_top"} {
-        set net [get_nets -of_objects $pin]
+    }
+    if {[net_slew $net] <= $slew_threshold || $level ne "btag_top"} {
+        continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    set db_net [sta::sta_to_db_net $net]
+    set final_master [get_property $inst ref_name]
+    if {$final_master eq "sky130_fd_sc_hd__clkbuf_16"} {
+        # Split the loads: the farther half by distance from the driver
+        set box [$db_inst getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set loads {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $db_inst} {
+                set lb [[$iterm getInst] getBBox]
+                lappend loads [list [expr {abs(([$lb xMin] + [$lb xMax]) / 2 - $dx) + abs(([$lb yMin] + [$lb yMax]) / 2 - $dy)}] $iterm]
+            }
+        }
+        if {[llength $loads] < 2} {
+            puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, one load, left"
+            continue
+        }
+        set loads [lsort -real -index 0 $loads]
+        set far [lmap entry [lrange $loads [expr {[llength $loads] / 2}] end] {lindex $entry 1}]
+        set copy [odb::dbInst_create $block [$db_inst getMaster] eco_split_$split]
+        lassign [centre_of $far] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        set input_net [[$db_inst findITerm A] getNet]
+        [$copy findITerm A] connect $input_net
+        set copy_net [odb::dbNet_create $block eco_split_net_$split]
+        $copy_net setSigType CLOCK
+        [$copy findITerm X] connect $copy_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        foreach supply {VPWR VPB} {
+            [$copy findITerm $supply] connect [$block findNet VPWR]
+        }
+        foreach supply {VGND VNB} {
+            [$copy findITerm $supply] connect [$block findNet VGND]
+        }
+        lappend ::clock_eco_nets [$db_net getName] [$input_net getName] [$copy_net getName]
+        puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, [llength $far] of [llength $loads] loads split to a copy"
+        incr split
+    } elseif {[regexp {__sdlclkp_} $final_master]} {
+        # A clock gate drives its loads through a clkbuf_16 beside it
         set loads [get_pins -of_objects $net -filter "direction==input"]
-        set cell [expr {[regexp {__(sdlclkp|clkbuf)_} $master] ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
-        set box [[sta::sta_to_db_inst $inst] getBBox]
+        set box [$db_inst getBBox]
         set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
             [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-        puts "eco: [get_full_name $pin] slew [format %.3f [get_property $pin slew_max]] ns, $master buffered by $cell"
-        insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $loads \
+        puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, $final_master buffered by a clkbuf_16"
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_full_name $net] -load_pins $loads \
             -location $location -buffer_name eco_buffer -net_name eco_buffer_net
+        incr buffered
+    } else {
+        # A long wire gets a repeater halfway to its far loads
+        # On the top's long feeds the wire, not the driver, sets the slew at
+        # the far end: a buf_16 there still read 0.84 ns. The loads beyond
+        # half the distance to the farthest move to a buf_8 placed halfway
+        # between the driver and their centre.
+        set box [$db_inst getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set loads {}
+        set farthest 0
+        foreach load [get_pins -of_objects $net -filter "direction==input"] {
+            set lb [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+            set distance [expr {abs(([$lb xMin] + [$lb xMax]) / 2 - $dx) + abs(([$lb yMin] + [$lb yMax]) / 2 - $dy)}]
+            set farthest [expr {max($farthest, $distance)}]
+            lappend loads [list $distance $load]
+        }
+        set far {}
+        foreach entry $loads {
+            if {[lindex $entry 0] * 2 >= $farthest} {
+                lappend far [lindex $entry 1]
+            }
+        }
+        lassign [centre_of [lmap load $far {sta::sta_to_db_pin $load}]] x y
+        set location [list [ord::dbu_to_microns [expr {($dx + $x) / 2}]] [ord::dbu_to_microns [expr {($dy + $y) / 2}]]]
+        puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, $final_master, repeater for [llength $far] of [llength $loads] loads [format %.0f [ord::dbu_to_microns $farthest]] um away at most"
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_full_name $net] -load_pins $far \
+            -location $location -buffer_name eco_repeater -net_name eco_repeater_net
         incr buffered
     }
 }
-puts "eco: $buffered drivers buffered"
+
+# A resized cell loads its inputs more: size up their drivers in turn where
+# that takes their nets over the threshold
+foreach name $resized {
+    foreach input [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {![llength $net] || [net_slew $net] <= $slew_threshold} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1 || [llength [get_property $driver clocks]]} {
+            continue
+        }
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {[string match "*sram*" $master] || $master eq "btag_engine"} {
+            continue
+        }
+        set slew [net_slew $net]
+        if {[size_up $inst $net $slew_target] ne ""} {
+            puts "eco: [get_full_name $driver] slew [format %.3f $slew] ns behind a resized cell, $master to [get_property $inst ref_name], [format %.3f [net_slew $net]] ns"
+            incr sized
+        }
+    }
+}
+puts "eco: $sized drivers sized up, $buffered buffered, $split split"
 
 # Balance the top's clock tree on the extracted wires
 # This follows the slew repair, so that it balances the tree as it stays.
-if {$level eq "btag_top"} {
+if {$level eq "btag_top" && $round == 1} {
     source flow/btag_top/clock_eco.tcl
 
     # Read the constraints again, so that each port budget takes the
@@ -101,7 +261,9 @@ if {$level eq "btag_top"} {
 # stage left 30 ports with logic right behind them. Hold is repaired with
 # the shift enable free, as after the tree, on the extracted wires.
 if {$level eq "btag_top"} {
-    buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+    if {$round == 1} {
+        buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+    }
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
@@ -126,7 +288,6 @@ if {$level eq "btag_top"} {
     puts "eco: $padded hold endpoints padded"
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
-puts "eco: $sized drivers sized up"
 
 # Find the new and resized cells and the nets on their pins
 set changed {}
@@ -145,12 +306,10 @@ foreach inst $changed {
         }
     }
 }
-if {[info exists ::clock_eco_nets]} {
-    foreach name $::clock_eco_nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            dict set nets $name $net
-        }
+foreach name $::clock_eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set nets $name $net
     }
 }
 puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
@@ -160,7 +319,10 @@ if {[dict size $nets]} {
     # At the top the new and resized cells keep a site clear on each side.
     # Legalized against a register, a new cell left its reset pin with no
     # access point, and detailed routing stopped (DRT-1231). The engine's
-    # single resized register needs no padding.
+    # single resized register needs no padding. Freeing the cells within
+    # 15 um of each changed cell as well, so that neighbours would shift
+    # rather than a grown cell move far, left the detailed router with 2,700
+    # violations after four iterations at the top, and was dropped.
     foreach inst [$block getInsts] {
         if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -184,25 +346,29 @@ if {[dict size $nets]} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/${to_stage}_drc.rpt -droute_end_iter 64 -verbose 1
 
     # Repair antennas that the new wires broke
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -diode_only
-        detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+        detailed_route -output_drc $reports/${to_stage}_drc.rpt -droute_end_iter 64 -verbose 1
         incr rounds
     }
 }
 
-# Count the router's markers
-set markers 0
-if {[file exists $reports/5_route_drc.rpt]} {
-    set file [open $reports/5_route_drc.rpt]
+# Count the router's markers, or keep the count of the stage before where
+# nothing was routed again
+if {[dict size $nets]} {
+    set file [open $reports/${to_stage}_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
+} else {
+    set file [open $reports/${from_stage}_drc_count.txt]
+    set markers [string trim [read $file]]
+    close $file
 }
-set file [open $reports/5_route_drc_count.txt w]
+set file [open $reports/${to_stage}_drc_count.txt w]
 puts $file $markers
 close $file
 puts "eco: $markers markers after routing"
@@ -213,4 +379,4 @@ if {![design_is_routed]} {
 global_connect
 check_supplies
 
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$to_stage.odb
