@@ -50,8 +50,8 @@ global_route -start_incremental
 # that brings the net to 80% of the limit, timed on the same extracted
 # wires, which a resized cell keeps. Where no size reaches that, the top
 # keeps the strongest and adds a repeater on the wire. A clock buffer that is
-# already the largest is split instead: a copy beside the farther half of
-# its loads drives them, since a buffer behind it would only add delay.
+# already the largest is split instead: copies of it, halfway to its far
+# loads, drive them, since a buffer behind it would only add delay.
 set slew_limit [dict get {btag_engine 1.5 btag_top 0.75} $level]
 set slew_threshold [expr {0.9 * $slew_limit}]
 set slew_target [expr {0.8 * $slew_limit}]
@@ -96,7 +96,7 @@ set resized {}
 set violations {}
 foreach pin [get_pins -hierarchical * -filter "direction==output"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} {
+    if {![llength $net] || $net eq "NULL"} {
         continue
     }
     set slew [net_slew $net]
@@ -138,44 +138,63 @@ foreach violation $violations {
     set db_net [sta::sta_to_db_net $net]
     set final_master [get_property $inst ref_name]
     if {$final_master eq "sky130_fd_sc_hd__clkbuf_16"} {
-        # Split the loads: the farther half by distance from the driver
+        # Split the loads: each load beyond half the distance to the
+        # farthest gets a copy of the driver halfway to it, fed from the
+        # driver's input, so that its clock passes the same number of stages
+        # over half the wire. The ring clock's group buffers lie up to
+        # 1,300 um apart, so one copy for all far loads was not enough.
         set box [$db_inst getBBox]
         set dx [expr {([$box xMin] + [$box xMax]) / 2}]
         set dy [expr {([$box yMin] + [$box yMax]) / 2}]
         set loads {}
+        set farthest 0
         foreach iterm [$db_net getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getInst] ne $db_inst} {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $db_inst
+                && ![string match "*__diode_*" [[[$iterm getInst] getMaster] getName]]} {
                 set lb [[$iterm getInst] getBBox]
-                lappend loads [list [expr {abs(([$lb xMin] + [$lb xMax]) / 2 - $dx) + abs(([$lb yMin] + [$lb yMax]) / 2 - $dy)}] $iterm]
+                set lx [expr {([$lb xMin] + [$lb xMax]) / 2}]
+                set ly [expr {([$lb yMin] + [$lb yMax]) / 2}]
+                set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+                set farthest [expr {max($farthest, $distance)}]
+                lappend loads [list $distance $iterm $lx $ly]
             }
         }
         if {[llength $loads] < 2} {
             puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, one load, left"
             continue
         }
-        set loads [lsort -real -index 0 $loads]
-        set far [lmap entry [lrange $loads [expr {[llength $loads] / 2}] end] {lindex $entry 1}]
-        set copy [odb::dbInst_create $block [$db_inst getMaster] eco_split_$split]
-        lassign [centre_of $far] x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
         set input_net [[$db_inst findITerm A] getNet]
-        [$copy findITerm A] connect $input_net
-        set copy_net [odb::dbNet_create $block eco_split_net_$split]
-        $copy_net setSigType CLOCK
-        [$copy findITerm X] connect $copy_net
-        foreach iterm $far {
+        set copies 0
+        foreach entry $loads {
+            lassign $entry distance iterm lx ly
+            if {$distance * 2 < $farthest} {
+                continue
+            }
+            # Names carry the round, since a copy can be split again later
+            set name eco_split_${round}_${split}_$copies
+            set copy [odb::dbInst_create $block [$db_inst getMaster] $name]
+            if {$copy eq "NULL"} {
+                error "eco: cannot create $name"
+            }
+            $copy setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect $input_net
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm X] connect $copy_net
             $iterm disconnect
             $iterm connect $copy_net
+            foreach supply {VPWR VPB} {
+                [$copy findITerm $supply] connect [$block findNet VPWR]
+            }
+            foreach supply {VGND VNB} {
+                [$copy findITerm $supply] connect [$block findNet VGND]
+            }
+            lappend ::clock_eco_nets [$copy_net getName]
+            incr copies
         }
-        foreach supply {VPWR VPB} {
-            [$copy findITerm $supply] connect [$block findNet VPWR]
-        }
-        foreach supply {VGND VNB} {
-            [$copy findITerm $supply] connect [$block findNet VGND]
-        }
-        lappend ::clock_eco_nets [$db_net getName] [$input_net getName] [$copy_net getName]
-        puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, [llength $far] of [llength $loads] loads split to a copy"
+        lappend ::clock_eco_nets [$db_net getName] [$input_net getName]
+        puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, $copies of [llength $loads] loads split to copies halfway"
         incr split
     } elseif {[regexp {__sdlclkp_} $final_master]} {
         # A clock gate drives its loads through a clkbuf_16 beside it
@@ -224,7 +243,7 @@ foreach violation $violations {
 foreach name $resized {
     foreach input [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
         set net [get_nets -quiet -of_objects $input]
-        if {![llength $net] || [net_slew $net] <= $slew_threshold} {
+        if {![llength $net] || $net eq "NULL" || [net_slew $net] <= $slew_threshold} {
             continue
         }
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
