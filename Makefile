@@ -88,7 +88,9 @@ build/%/5_4_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl build/%/5_3_e
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 build/%/5_5_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl build/%/5_4_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
-build/%/6_final.stamp: flow/common/finish.tcl flow/common/extract.tcl flow/common/final_reports.tcl build/%/5_5_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+build/%/5_6_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl build/%/5_5_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
+build/%/6_final.stamp: flow/common/finish.tcl flow/common/extract.tcl flow/common/final_reports.tcl build/%/5_6_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 # The top also needs the SRAM views and the engine's views
@@ -96,7 +98,7 @@ build/btag_top/1_synth.stamp: $(SRAM_VIEWS)
 build/btag_top/2_floorplan.stamp: $(SRAM_VIEWS) $(ENGINE_VIEWS)
 build/btag_top/3_place.stamp: $(SRAM_VIEWS) $(ENGINE_VIEWS)
 build/btag_top/4_cts.stamp build/btag_top/5_1_grt.stamp build/btag_top/5_route.stamp build/btag_top/5_3_eco.stamp \
-		build/btag_top/5_4_eco.stamp build/btag_top/5_5_eco.stamp: $(SRAM_VIEWS) $(ENGINE_VIEWS)
+		build/btag_top/5_4_eco.stamp build/btag_top/5_5_eco.stamp build/btag_top/5_6_eco.stamp: $(SRAM_VIEWS) $(ENGINE_VIEWS)
 build/btag_top/6_final.stamp: $(SRAM_VIEWS) $(ENGINE_VIEWS) build/btag_engine/6_final.gds
 
 # Stages
@@ -128,7 +130,7 @@ build/%/5_3_eco.odb: build/%/5_3_eco.stamp
 	$(call extract,5_route,ff_n40C_1v95)
 	$(call run,openroad -no_init -exit flow/common/eco.tcl,5_3_eco)
 
-# Repair twice more, each time on the extraction of the round before
+# Repair three times more, each time on the extraction of the round before
 build/%/5_4_eco.odb: build/%/5_4_eco.stamp
 	$(call extract,5_3_eco,ss_100C_1v60)
 	$(call extract,5_3_eco,tt_025C_1v80)
@@ -139,6 +141,11 @@ build/%/5_5_eco.odb: build/%/5_5_eco.stamp
 	$(call extract,5_4_eco,tt_025C_1v80)
 	$(call extract,5_4_eco,ff_n40C_1v95)
 	$(call run,ECO_ROUND=3 openroad -no_init -exit flow/common/eco.tcl,5_5_eco)
+build/%/5_6_eco.odb: build/%/5_6_eco.stamp
+	$(call extract,5_5_eco,ss_100C_1v60)
+	$(call extract,5_5_eco,tt_025C_1v80)
+	$(call extract,5_5_eco,ff_n40C_1v95)
+	$(call run,ECO_ROUND=4 openroad -no_init -exit flow/common/eco.tcl,5_6_eco)
 
 # The final stage fills, writes the views and streams the GDS, then
 # extracts each corner and reports on the extracted wires

@@ -1,17 +1,20 @@
-# Post-route repair, in three rounds
+# Post-route repair, in four rounds
 # Round 1 (5_3_eco) repairs slew, balances the top's clock tree and repairs
 # hold on the routed database. Its legalization moves the resized cells, up
 # to 37 um in the top's dense logic, and their nets are routed again, some
 # with detours: on the first release build, three times the wire on one net
-# and over 1.7 ns of slew where 0.63 ns had been. Rounds 2 (5_4_eco) and 3
-# (5_5_eco) therefore each read the extraction of the round before and
-# repair slew and hold again, with fewer changes each time.
+# and over 1.7 ns of slew where 0.63 ns had been. Rounds 2 to 4 (5_4_eco,
+# 5_5_eco, 5_6_eco) therefore each read the extraction of the round before
+# and repair slew and hold again, with fewer changes each time. The moves are
+# longest in the logic between the two SRAM rows, packed to 80 to 92%: on
+# the release build's data a repeater there landed 65 um from its place, and
+# the fourth round was the first to leave no net over 90% of the limit.
 
 set build_dir build/$::env(LEVEL)
 set reports $build_dir/reports
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set from_stage [dict get {1 5_route 2 5_3_eco 3 5_4_eco} $round]
-set to_stage [dict get {1 5_3_eco 2 5_4_eco 3 5_5_eco} $round]
+set from_stage [dict get {1 5_route 2 5_3_eco 3 5_4_eco 4 5_5_eco} $round]
+set to_stage [dict get {1 5_3_eco 2 5_4_eco 3 5_5_eco 4 5_6_eco} $round]
 set load_from $build_dir/$from_stage.odb
 
 # Load with the tree's mean arrival as the port reference

@@ -2,7 +2,7 @@
 
 set build_dir build/$::env(LEVEL)
 set reports $build_dir/reports
-set load_from $build_dir/5_5_eco.odb
+set load_from $build_dir/5_6_eco.odb
 
 # Load with the tree's mean arrival as the port reference
 set ::clock_tree_built 1
@@ -41,7 +41,7 @@ set antennas [check_antennas -report_file $reports/6_final_antennas.txt]
 if {$antennas} {
     error "finish: $antennas nets break the antenna rules"
 }
-set file [open $reports/5_5_eco_drc_count.txt]
+set file [open $reports/5_6_eco_drc_count.txt]
 set markers [string trim [read $file]]
 close $file
 puts "finish: $markers routing markers, $antennas antenna nets"
