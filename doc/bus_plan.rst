@@ -3,12 +3,14 @@ Bus plan
 
 Every bus between the top and a cone engine ends in a short hop from the spine up into the engine's south edge. The top keeps an entry station and a load station under each engine, clocked from the branch that also drives the engine's clock pin. The long runs along the spine therefore end one cycle before the engine, and the last hop is a few hundred micrometres at most. Results leave the engine straight down into the evaluation slice under it. The register ring passes from node to node along the same edge. No bus crosses a channel or passes through an engine, and the engine has no feedthrough, so all four instances carry exactly the same pins.
 
-The figures below come from ``scripts/bus_plan/run.sh``, which runs ``bus_report.tcl`` on a top layout and ``bus_slack.tcl`` on the flat netlist of both levels. They were read on the release build, made by make signoff from an empty build folder in a clean checkout of commit 09595c2, with the post-route repair scripts of commit da71031. The bus report read the final layouts of both levels, and the slack run read the sign-off runs' netlists and per-corner parasitics of both levels.
+The figures below come from ``scripts/bus_plan/run.sh``, which runs ``bus_report.tcl`` on a top layout and ``bus_slack.tcl`` on the flat netlist of both levels. They were read on the release build, made by make signoff from an empty build folder in a clean checkout of commit 02614b9 (its third-round build at commit e6d8a1d gave the same tables; see the closure record's builds of the second pass). The bus report read the final layouts of both levels, and the slack run read the sign-off runs' netlists and per-corner parasitics of both levels.
 
-That run does not pass. The result buses of three engines miss the hold side of their port budget at ff, as described under port budgets below, and the run ends with these lines::
+That run passes in all four placements, and ends with these lines::
 
-    bus plan: 3 of 36 rows with a negative slack or a missed budget
-    bus plan: FAIL
+    bus plan: 0 of 36 rows with a negative slack or a missed budget
+    bus plan: PASS
+
+The release before it missed the hold side of the result bus budget at ff by 12 to 16 ps at three engines; the result word's budget now keeps 0.1 ns of hold, as described under port budgets below.
 
 Buses
 -----
@@ -39,16 +41,16 @@ Share of routed length on met1/met2/met3/met4/met5 in percent (final layout):
 =================  ==============  ==============  ==============  ==============
 Bus and leg        u_engine_0      u_engine_1      u_engine_2      u_engine_3
 =================  ==============  ==============  ==============  ==============
-Broadcast, feed    34/15/39/6/6    32/14/40/7/8    36/19/35/5/5    34/23/33/5/5
+Broadcast, feed    34/15/39/6/6    31/14/40/7/8    36/19/35/5/5    34/23/33/5/5
 Broadcast, engine  46/52/2/0/0     34/66/0/0/0     30/70/0/0/0     53/12/35/0/0
-Load, feed         41/29/31/0/0    49/35/16/0/0    51/49/0/0/0     41/20/37/1/2
+Load, feed         41/29/31/0/0    49/35/16/0/0    51/49/0/0/0     38/19/38/1/3
 Load, engine       32/56/12/0/0    39/47/10/5/0    43/49/8/0/0     45/53/2/0/0
 Result             35/60/5/0/0     25/75/1/0/0     24/73/3/0/0     35/63/2/0/0
-Ring in            42/41/11/7/0    24/11/66/0/0    35/5/60/0/0     40/8/52/0/0
+Ring in            41/40/11/7/0    24/11/66/0/0    35/5/60/0/0     40/8/52/0/0
 Ring out           24/11/66/0/0    35/5/60/0/0     40/8/52/0/0     45/44/10/0/0
 Clock              0/3/70/25/2     1/3/69/25/2     1/5/69/23/2     0/3/69/25/2
 Reset              37/34/23/6/0    35/40/19/7/0    32/50/9/9/0     21/43/15/12/9
-Scan               36/32/18/13/1   36/50/11/4/0    37/59/3/1/0     47/46/6/1/0
+Scan               36/38/18/8/1    36/50/11/4/0    37/54/4/6/0     47/46/6/1/0
 =================  ==============  ==============  ==============  ==============
 
 Flat slack
@@ -61,14 +63,14 @@ Setup slack at ss in ns (release build, sign-off parasitics):
 =================  ==========  ==========  ==========  ==========
 Bus and leg        u_engine_0  u_engine_1  u_engine_2  u_engine_3
 =================  ==========  ==========  ==========  ==========
-Broadcast, feed    8.405       8.980       9.534       9.606
-Broadcast, engine  8.541       8.410       8.473       7.995
-Load, feed         10.575      10.361      10.690      9.615
-Load, engine       8.621       8.820       8.741       8.767
-Result             9.168       9.275       9.300       9.194
-Ring in            94.063      95.690      95.601      95.648
-Ring out           95.690      95.601      95.648      55.223
-Reset              2.963       3.392       3.882       3.745
+Broadcast, feed    8.409       8.980       9.534       9.606
+Broadcast, engine  8.515       8.411       8.472       8.001
+Load, feed         10.574      10.354      10.686      9.624
+Load, engine       8.616       8.820       8.739       8.767
+Result             9.194       9.279       9.303       9.194
+Ring in            94.344      95.690      95.601      95.648
+Ring out           95.690      95.601      95.648      55.192
+Reset              2.965       3.394       3.882       3.743
 =================  ==========  ==========  ==========  ==========
 
 Hold slack at ss and at ff in ns (release build, sign-off parasitics):
@@ -76,16 +78,16 @@ Hold slack at ss and at ff in ns (release build, sign-off parasitics):
 =================  =============  =============  =============  =============
 Bus and leg        u_engine_0     u_engine_1     u_engine_2     u_engine_3
 =================  =============  =============  =============  =============
-Broadcast, feed    1.643 / 0.549  1.225 / 0.387  0.795 / 0.204  0.965 / 0.272
-Broadcast, engine  1.747 / 0.527  1.753 / 0.522  1.827 / 0.557  1.971 / 0.591
-Load, feed         0.641 / 0.145  0.526 / 0.093  0.494 / 0.083  0.619 / 0.132
-Load, engine       1.825 / 0.554  1.855 / 0.566  1.898 / 0.586  1.871 / 0.575
-Result             0.613 / 0.148  0.473 / 0.099  0.467 / 0.096  0.481 / 0.098
-Ring in            2.827 / 0.897  2.046 / 0.610  2.146 / 0.649  2.086 / 0.618
-Ring out           2.046 / 0.610  2.146 / 0.649  2.086 / 0.618  3.312 / 1.128
+Broadcast, feed    1.644 / 0.548  1.225 / 0.387  0.795 / 0.204  0.965 / 0.272
+Broadcast, engine  1.751 / 0.529  1.752 / 0.521  1.828 / 0.557  1.971 / 0.591
+Load, feed         0.641 / 0.145  0.524 / 0.093  0.497 / 0.085  0.619 / 0.132
+Load, engine       1.829 / 0.555  1.856 / 0.567  1.900 / 0.586  1.871 / 0.575
+Result             0.584 / 0.137  0.469 / 0.097  0.462 / 0.094  0.481 / 0.098
+Ring in            2.575 / 0.811  2.047 / 0.611  2.145 / 0.649  2.086 / 0.618
+Ring out           2.047 / 0.611  2.145 / 0.649  2.086 / 0.618  3.340 / 1.137
 =================  =============  =============  =============  =============
 
-The resets have no hold check, because they are asynchronous, and the scan pins are timed in shift mode by the flat timing check. In the functional mode the scan pins show at least 2.870 ns of setup and 0.856 ns of hold slack.
+The resets have no hold check, because they are asynchronous, and the scan pins are timed in shift mode by the flat timing check. In the functional mode the scan pins show at least 2.866 ns of setup and 0.848 ns of hold slack.
 
 Port budgets
 ------------
@@ -101,27 +103,27 @@ Time used outside the engine at ss in ns, against the budget (release build, sig
 =========  ======  ==========  ==========  ==========  ==========
 Bus        Budget  u_engine_0  u_engine_1  u_engine_2  u_engine_3
 =========  ======  ==========  ==========  ==========  ==========
-Broadcast  5.0     1.265       1.278       1.195       1.630
-Load       5.0     1.305       1.436       1.365       1.368
-Result     5.0     1.528       1.411       1.384       1.516
-Ring in    40.0    3.644       2.373       2.454       2.395
-Ring out   50.0    1.742       1.822       1.768       41.911
+Broadcast  5.0     1.303       1.279       1.196       1.631
+Load       5.0     1.309       1.436       1.376       1.368
+Result     5.0     1.501       1.407       1.381       1.515
+Ring in    40.0    3.817       2.374       2.453       2.394
+Ring out   50.0    1.743       1.822       1.768       41.941
 =========  ======  ==========  ==========  ==========  ==========
 
-The setup side of the budgets holds in all four placements for every bus. The ring output of ``u_engine_3`` uses 41.911 ns of its 50 ns, of which 40 ns is the output delay of the top's ``ring_out`` ports.
+The setup side of the budgets holds in all four placements for every bus. The ring output of ``u_engine_3`` uses 41.941 ns of its 50 ns, of which 40 ns is the output delay of the top's ``ring_out`` ports.
 
-The hold side of the budget is met where an input reaches the engine's first cells no earlier than the engine's mean clock arrival, and where an output is not needed later than that mean plus the hold uncertainty. The margins below are positive where it holds. They are positive for every bus at ss, and for every bus at ff except the result buses of ``u_engine_1``, ``u_engine_2`` and ``u_engine_3``, which miss by 12, 12 and 16 ps. There the slice input register in ``u_slice_e`` needs the result held slightly past the engine's mean clock arrival and the 50 ps of hold uncertainty. The flat paths still meet hold, with at least 0.096 ns of slack at ff, because the engine's outputs change later than its own constraints require. An engine built again against the same budget is not guaranteed that margin, so these three rows stay listed as misses of the bus plan run.
+The hold side of the budget is met where an input reaches the engine's first cells no earlier than the engine's mean clock arrival, and where an output is not needed later than that mean, the hold uncertainty and the hold that the output keeps. Every output keeps none, except the result word: the slice input register in ``u_slice_e`` is clocked through the slice's clock gate and three buffer levels, about 0.15 ns after the engine's mean arrival at ff, so the engine holds ``res_valid`` and ``res_data`` 0.1 ns past its mean (a minimum output delay of -0.1 ns in its constraints), which its clock-to-output path of about 0.27 ns at ff covers. The margins below are positive where it holds, and they are positive for every bus at both corners. With the result word held only to the hold uncertainty, the previous release missed by 12, 12 and 16 ps at ``u_engine_1`` to ``u_engine_3``.
 
 Hold side of the budget at ss and at ff in ns (release build, sign-off parasitics):
 
 =========  ==============  ==============  ==============  ==============
 Bus        u_engine_0      u_engine_1      u_engine_2      u_engine_3
 =========  ==============  ==============  ==============  ==============
-Broadcast  0.313 / 0.101   0.365 / 0.116   0.412 / 0.136   0.443 / 0.147
-Load       0.373 / 0.121   0.438 / 0.142   0.453 / 0.155   0.387 / 0.130
-Result     0.157 / 0.037   0.004 / -0.012  0.009 / -0.012  0.005 / -0.016
-Ring in    2.400 / 0.812   1.447 / 0.450   1.531 / 0.480   1.482 / 0.454
-Ring out   0.457 / 0.138   0.542 / 0.168   0.479 / 0.138   1.851 / 0.688
+Broadcast  0.317 / 0.103   0.361 / 0.114   0.413 / 0.136   0.443 / 0.147
+Load       0.377 / 0.123   0.443 / 0.143   0.454 / 0.155   0.387 / 0.130
+Result     0.227 / 0.129   0.099 / 0.087   0.104 / 0.084   0.105 / 0.084
+Ring in    2.168 / 0.732   1.448 / 0.451   1.531 / 0.479   1.482 / 0.454
+Ring out   0.457 / 0.138   0.542 / 0.167   0.478 / 0.138   1.880 / 0.697
 =========  ==============  ==============  ==============  ==============
 
 Engine pin order

@@ -13,19 +13,19 @@ Clocks and resets
 Clock insertion
 ---------------
 
-The figures below were measured on the release build, made by make signoff from an empty build folder in a clean checkout of commit 09595c2, with the post-route repair scripts of commit da71031. The insertion delay is the latest arrival of the sampling edge of ``clk`` at any flip-flop or SRAM clock pin of either level (13,748 sinks), counted from the ``clk`` port with the constraints' 5% late derate. The skew is the spread between the earliest and the latest of those arrivals. Both were timed on the netlists of both levels with sign-off's extracted parasitics, each engine copy under its own instance. The specification's limits are 6.0 ns for the insertion delay and 0.7 ns for the skew.
+The figures below were measured on the release build, made by make signoff from an empty build folder in a clean checkout of commit 02614b9. The insertion delay is the latest arrival of the sampling edge of ``clk`` at any flip-flop or SRAM clock pin of either level (13,748 sinks), counted from the ``clk`` port with the constraints' 5% late derate. The skew is the spread between the earliest and the latest of those arrivals. Both were timed on the netlists of both levels with sign-off's extracted parasitics, each engine copy under its own instance. The specification's limits are 6.0 ns for the insertion delay and 0.7 ns for the skew.
 
 .. table:: Insertion delay and skew of ``clk`` through both levels in the functional mode (make check-flat-timing on the release build)
 
    ===========  ===================  ==================================  =========
    Corner       Earliest sink (ns)   Latest sink, insertion delay (ns)   Skew (ns)
    ===========  ===================  ==================================  =========
-   ss           5.200                5.687                               0.487
-   tt           2.909                3.182                               0.273
-   ff           1.927                2.111                               0.184
+   ss           5.200                5.686                               0.486
+   tt           2.909                3.177                               0.268
+   ff           1.927                2.110                               0.183
    ===========  ===================  ==================================  =========
 
-The shift mode gives the same figures at every corner. The earliest sink is a register of ``u_engine_1`` at every corner. The latest is an SRAM clock pin of ``u_buffer_bank0`` at ss and a register of ``u_track_buffer`` at tt and ff.
+The shift mode gives the same figures at every corner. The earliest sink is a register of ``u_engine_1`` at every corner. The latest is an SRAM clock pin of ``u_buffer_bank0`` at ss, a register of ``u_track_pipeline`` at tt and a register of ``u_track_buffer`` at ff.
 
 If you place the engine again, you need its own latency from the ``clk`` pin to its registers. The engine's timing views (``btag_engine_CORNER.lib``) give it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``clk`` pin, for the earliest and the latest register. The table gives the rising arcs, because every register of the engine samples on the rising edge. These are the view's figures without the derate, so apply the constraints' 5% derate before you compare them with the flat figures above.
 

@@ -114,7 +114,7 @@ Insertion through both levels          5.2 at most    Aim 5.4 ns, specification 
 Skew through both levels               0.5 at most    Specification 0.7 ns
 =====================================  =============  ==========================================================
 
-The release build measures, at ss: the engine registers at 5.200 to 5.576 ns, the top's own registers at 5.292 to 5.686 ns and the SRAM clock pins at 5.417 to 5.687 ns, so 5.687 ns of insertion and 0.487 ns of skew. The top's path to the engine pins came out at about 2.9 ns, not 2.3 ns, so the engine registers arrive 0.55 ns later than budgeted, and the top's latest registers, the buffer SRAMs' write clocks, set the insertion. The top's own registers are balanced to the engines' mean internal latency, read from the engine's slow-corner view, first on placement parasitics and then on global-route parasitics, in steps of one clkbuf_8 (about 0.2 ns) to within 0.1 ns of the target. The balance reads the top's branches on estimated parasitics and the engines' latency from a view of their extracted layout, so the window leaves about 0.1 ns on each side for the difference. On a boundary path about 2.6 ns of clock path inside the engine and the top's region is not shared, and the 5% derate on it adds about 0.13 ns of pessimism to each side, which the hold delay cells must cover at both the fast and the slow corner.
+The release build measures, at ss: the engine registers at 5.200 to 5.576 ns, the top's own registers at 5.314 to 5.678 ns and the SRAM clock pins at 5.411 to 5.686 ns, so 5.686 ns of insertion and 0.486 ns of skew. The top's path to the engine pins came out at about 2.9 ns, not 2.3 ns, so the engine registers arrive 0.55 ns later than budgeted, and the top's latest registers, the buffer SRAMs' write clocks, set the insertion. The top's own registers are balanced to the engines' mean internal latency, read from the engine's slow-corner view, first on placement parasitics and then on global-route parasitics, in steps of one clkbuf_8 (about 0.2 ns) to within 0.1 ns of the target. The balance reads the top's branches on estimated parasitics and the engines' latency from a view of their extracted layout, so the window leaves about 0.1 ns on each side for the difference. On a boundary path about 2.6 ns of clock path inside the engine and the top's region is not shared, and the 5% derate on it adds about 0.13 ns of pessimism to each side, which the hold delay cells must cover at both the fast and the slow corner.
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay is common to the launch and to the budget. The decision output register therefore has 12.5 - 0.4 - 5.6 = 6.5 ns from its clock pin to ``dec_data`` at the pin, whatever the insertion, and it sits at the east edge next to its pins. The sign-off check of port registers holds every port register within 3% of the period (0.375 ns) of the mean arrival.
 

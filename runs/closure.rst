@@ -84,8 +84,8 @@ Utilization
 
 The floorplan check holds the placed database, from which the specification derives both outlines, to its target within one point (engine 50%, top 46%), and reports the checked layout's own figure beside it.
 
-Release build
--------------
+Release 1.0 build
+-----------------
 
 The release build's post-route clock balance read the engines' registers at 5.750 to 6.129 ns and set the target at 5.321 ns. It took out 223 delay cells, the engines' chains among them, and added 149, and predicted every group and engine between 5.217 and 5.510 ns. Sign-off's extraction of the final layout then read (``make check-flat-timing``, late arrivals with the derate):
 
@@ -113,3 +113,94 @@ Not run in this pass: the engine alone in flat timing (``make check-flat-timing-
 
 The post-route clock balance repeats two pieces of the tree stage: the reading of the engine's latency from its view (``cts.tcl``) and a walk of the clock tree down to its registers (``clock_tree.tcl``), with other stops. They are left apart in this pass so as not to move the tree stage's inputs, and should join at the next rebuild of the tree.
 
+
+Second pass: slew and the result bus's hold side
+-------------------------------------------------
+
+The release 1.0 build left two misses: slew at the top (107 pins at ss, worst 1.716 ns) and the hold side of the result bus budget at ff (12 to 16 ps). This pass found the cause of the first and moved the budget of the second.
+
+Cause of the slew misses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release build's routed top was timed at ss three ways with the same script (a probe that is not in the repository): the layout before the repair (``5_route``) on its own extraction, the final layout on the flow's extraction, and the final layout on sign-off's own SPEF. The last two read the same slews to the picosecond, so the flow's extraction now matches sign-off's, and the misses were made by the repair itself:
+
+=============================  =================================  =================================
+Net (driver)                   Before the repair                  Final layout
+=============================  =================================  =================================
+``_03450_`` (``_35330_``)      nor2_4, 51 fF of wire, 0.626 ns    nor2_4, 167 fF of wire, 1.714 ns
+``_03767_`` (``_35659_``)      o21ai_0, 3 fF of wire, 0.389 ns    o21ai_0, 22 fF of wire, 1.465 ns
+``_03772_`` (``_35664_``)      nand3_1, 37 fF, 0.941 ns           nand3_2, 82 fF, 1.083 ns
+Output pins over 0.75 ns       23                                 10
+=============================  =================================  =================================
+
+The repair had sized 43 drivers up and, as every cell it touched must be legal again, the detailed placer moved the grown cells, some 37 um (``_35660_``, a load of ``_35659_``, from x = 1,092 to 1,129 um). The nets on those cells were routed again, some with long detours. The sized drivers themselves then met the limit, but their neighbours' nets did not, and no timing of the extracted result followed. The moved cells lie in the logic between the two SRAM rows (y = 532 to 729 um), packed to 80 to 92% in 50 um squares.
+
+The repair now runs in four rounds (``5_3_eco`` to ``5_6_eco``), each on a fresh extraction of the round before with sign-off's rules. In every round a net whose worst pin is over 90% of the limit gets the smallest stronger driver that brings it to 80% on the extracted wires (a resized cell keeps its net's parasitics in the timer), the drivers behind each resized cell are sized in turn where the larger input load takes their nets over, a net that the largest driver cannot bring down gets a buf_8 halfway to its far loads, and a clkbuf_16 over the limit gets a copy halfway to each far load. Round 1 also balances the clock and buffers the ports, as before; every round repairs hold.
+
+The rounds were tried on the release build's data before the build below, each from the round before, with the probe counting nets at ss:
+
+==========================================================  ===================================================
+Trial                                                       Result at ss after extraction
+==========================================================  ===================================================
+Round 2 on the release repair's result, buffer beside the   5 output pins over 0.75 ns (worst 1.088 ns, a
+driver where sizing was not enough                          driver of a resized cell)
+The same with a repeater halfway to the far loads           3 output pins over 0.75 ns (worst 1.093 ns)
+Round 2 with the cells within 15 um of each changed cell    stopped: the detailed router still had 2,691
+free in legalization                                        violations after four iterations, 4 minutes each
+Rounds 2 and 3 with drivers of resized cells sized too      one data net over (``_35550_``, 0.840 ns), whose
+                                                            repeater was legalized 65 um from its place
+Round 4 on that                                             no net over 0.675 ns but four clock nets at 0.690
+                                                            to 0.732 ns, under the limit
+==========================================================  ===================================================
+
+The trial with neighbours free was dropped. The copy of the ring clock's group buffer was placed beside the farther half of its loads in the first trials; those loads lie 1,300 um apart, so the copy's own net read 0.84 ns, and each far load now gets its own copy.
+
+Hold side of the result bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice input register in ``u_slice_e`` is clocked through the slice's clock gate and three clkbuf_16 levels, 0.15 ns after the engine's mean arrival at ff on the release build (flat timing, ``u_engine_1``: capture at 2.031 ns, engine mean 1.881 ns). The engine's result budget had let the outside need the result only to the mean plus the 50 ps of hold uncertainty. The engine's constraints now hold ``res_valid`` and ``res_data`` 0.1 ns past the mean (minimum output delay -0.1 ns), which the engine's own clock-to-output path, about 0.27 ns at ff, covers, and the bus plan counts that hold. On the release build's layout the result rows' hold side at ff then reads +0.137, +0.088, +0.088 and +0.084 ns (``bus_slack.tcl`` at ff on the release build's sign-off netlists and parasitics). The engine rebuilt against it came out with the same setup slack, +1.116 ns, and +0.059 ns of hold at ff, and passed sign-off.
+
+Builds of the second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two builds ran ``make -j2 signoff`` with ``THREADS=8`` from an empty ``build/`` in a clean checkout. With ``-j2`` the engine's sign-off runs beside the top's flow; every stage still runs at eight threads, so its result is the one a serial run gives.
+
+==============  ==========================================================  ============================================================
+Build           Flow                                                        Outcome
+==============  ==========================================================  ============================================================
+First try       Three repair rounds (commit 165a898)                        Stopped in the engine's first repair round: the slew scan
+                                                                            read the open outputs of tie cells as a net named NULL, and
+                                                                            the log check stops on the timer's warning.
+Third-round     Three repair rounds, the fixes of commit e6d8a1d            Engine SIGNOFF PASS. Top: sign-off read no slew or
+build                                                                       capacitance miss, and failed only because the two pending
+                                                                            rows no longer matched a failure (30 checks passed). Every
+                                                                            project check passed, the bus plan in all 36 rows.
+Release 1.1     Four repair rounds (commit 02614b9); the emptied pending    See below.
+                list of commit 38b7015 was pulled into its checkout before
+                the top's sign-off ran
+==============  ==========================================================  ============================================================
+
+The third-round build's repair, per round at the top (its logs): round 1 found 58 nets over 90% of the limit, sized 51 drivers, added 9 repeaters or buffers and split the ring clock's group buffer into two copies, and the clock balance took out 223 delay cells and added 149; round 2 found 13 nets, sized 10 drivers (two of them behind a resized cell) and added 2 repeaters; round 3 found 6 nets and sized 2 drivers. On its final layout the only nets over 90% of the limit at ss were four clock nets at 0.689 to 0.733 ns, which the repair leaves alone below the limit itself (the probe above). The release build's rounds 1 to 3 take the same inputs and run the same code, and its round 4 starts from that layout; the release build's own figures are below.
+
+The ring clock's skew rose from 0.375 ns to 1.013 ns at ss and its insertion from 4.308 ns to 4.703 ns (flat timing, info only; the specification sets the clock limits on ``clk``), earliest and latest both at the top's ring node registers. The split of the ring clock's group buffer is the one repair change on that tree, but its share was not timed apart. Hold is met across both levels (flat hold +0.359 ns at ss, +0.051 ns at ff), and the ring's port budgets hold with the margins of the bus plan.
+
+Release 1.1 build
+~~~~~~~~~~~~~~~~~
+
+The release build's rounds 1 to 3 made the same edits as the third-round build's, and its round 4 found four nets over 90% of the limit, all of them clock nets under the limit itself, and changed nothing. Its final netlists, DEF and SPEF files of both levels equal the third-round build's line for line, apart from the SPEF files' date lines, so the ``--release`` and ``--record`` runs that read the third-round build's layout stand for it. Figures at ss unless named (``make check-flat-timing``, ``make check-bus-plan`` and sign-off):
+
+===================================  =============================  ==============================
+Figure                               Release 1.0                    Release 1.1
+===================================  =============================  ==============================
+Top sign-off                         FAIL on electrical             PASS, 31 checks; ``--release`` PASS
+Pins over the 0.75 ns slew limit     107 at ss, 7 at tt             none
+Pins over their capacitance limit    1 (179.3 fF, limit 154.7 fF)   none
+Setup, flat (func / shift)           +0.391 / +8.735 ns             +0.413 / +8.738 ns
+Hold, flat (ss / ff)                 +0.302 / +0.047 ns             +0.359 / +0.051 ns
+Insertion and skew of ``clk``        5.687 / 0.487 ns               5.686 / 0.486 ns
+Bus plan                             33 of 36 rows                  36 of 36 rows
+Result bus hold side at ff           -0.016 to +0.037 ns            +0.084 to +0.129 ns
+``ring_out`` of ``u_engine_3``       41.911 of 50 ns                41.941 of 50 ns
+Ring clock skew (info)               0.375 ns                       1.013 ns
+Top cell area (sign-off)             466,728 um2                    467,298 um2
+===================================  =============================  ==============================

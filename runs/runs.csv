@@ -10,5 +10,10 @@ engine back end in make,btag_engine,6_final (SIGNOFF PASS),db50580,1.116,0.000,0
 top first full pass,btag_top,6_final (SIGNOFF FAIL),db50580,0.228 (flat),0.000,-0.012 (ff),0,0,3324005 (design),47.7% of own core,top_back_end.rst
 top after post-route repair,btag_top,6_final (sign-off),db50580,0.236 (flat),0.000,-0.011 (ff),0,0,462330 (cells),47.7% of own core,top_back_end.rst
 closure second build,btag_top,5_3_eco (stopped: DRT-1231),db50580,not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,closure.rst
-release build,btag_engine,6_final (SIGNOFF PASS; --release PASS),db50580,1.116,0.000,0.057 (ff),0,0,147560 (cells),49.4% placed; 53.7% final,closure.rst
-release build,btag_top,6_final (SIGNOFF FAIL: electrical),db50580,0.391 (flat),0.000,0.047 (ff),0,0,466728 (cells),46.1% placed; 47.8% final,closure.rst
+release 1.0 build,btag_engine,6_final (SIGNOFF PASS; --release PASS),db50580,1.116,0.000,0.057 (ff),0,0,147560 (cells),49.4% placed; 53.7% final,closure.rst
+release 1.0 build,btag_top,6_final (SIGNOFF FAIL: electrical),db50580,0.391 (flat),0.000,0.047 (ff),0,0,466728 (cells),46.1% placed; 47.8% final,closure.rst
+second pass first try,btag_engine,5_3_eco (stopped: log check on STA-0101),db50580,not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,closure.rst
+third-round build,btag_engine,6_final (SIGNOFF PASS),db50580,1.116,0.000,0.057 (ff),0,0,147560 (cells),49.4% placed; 53.7% final,closure.rst
+third-round build,btag_top,6_final (SIGNOFF FAIL: stale pending rows only),db50580,0.413 (flat),0.000,0.051 (ff),0,0,467298 (cells),46.1% placed; 47.8% final,closure.rst
+release 1.1 build,btag_engine,6_final (SIGNOFF PASS; --release PASS),db50580,1.116,0.000,0.057 (ff),0,0,147560 (cells),49.4% placed; 53.7% final,closure.rst
+release 1.1 build,btag_top,6_final (SIGNOFF PASS; --release PASS),db50580,0.413 (flat),0.000,0.051 (ff),0,0,467298 (cells),46.1% placed; 47.8% final,closure.rst

@@ -6,7 +6,7 @@ Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor 
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-The design is not signed off. The engine reaches SIGNOFF PASS, with the release bars too. The top is routed and streamed to GDS with the engines and SRAMs, DRC and LVS clean, meets setup and hold at every corner in both modes across both levels, and meets the clock insertion and skew limits through both levels, but sign-off's electrical check fails on slew at 107 pins and capacitance at one pin, and the bus plan's check misses the hold side of the result bus budget by 12 to 16 ps at the fast corner. Both stand in `signoff/pending` with their figures.
+Both levels reach SIGNOFF PASS in one `make signoff` from an empty build folder, and every project check passes on that build: flat timing at every corner in both modes, the clock insertion and skew limits through both levels, the drop, the floorplan and scan targets, broadcast latency, four-state outputs and the bus plan. `signoff/pending` is empty.
 
 ## Outline
 
@@ -19,18 +19,18 @@ The specification derives both outlines (Floorplan, Outline) from the first plac
 
 ## Targets and results
 
-Figures come from the release build: `make signoff` (`THREADS=8`) from an empty build folder in a clean checkout of commit 09595c2, with the post-route repair scripts of commit da71031, which were pulled into that checkout before its repair stage ran (`runs/closure.rst`, Builds). The RTL is that of commit db50580. Timing figures are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns of setup uncertainty unless a corner is named, on the sign-off runs' extracted parasitics. Paths through the SRAMs rest on their typical-only views and are estimates.
+Figures come from the release build: `make -j2 signoff` (`THREADS=8`) from an empty build folder in a clean checkout of commit 02614b9, into which the emptied pending list of commit 38b7015 was pulled before the top's sign-off ran; no flow input changed with it (`runs/closure.rst`, Builds of the second pass). The RTL is that of commit db50580. Timing figures are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns of setup uncertainty unless a corner is named, on the sign-off runs' extracted parasitics. Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also with `--release` | `make signoff`, `runs/signoff_btag_engine_release.txt` |
-| Top sign-off | SIGNOFF PASS | FAIL on electrical only (30 checks pass): slew over 0.75 ns at 107 pins at ss and 7 at tt, worst 1.716 ns; one pin at 179.3 fF against 154.7 fF. OPEN with the pending rows | `make signoff`, `runs/signoff_btag_top.txt` |
-| Setup, flat across both levels | slack >= 0 | +0.391 ns in func, +8.735 ns in shift | `make check-flat-timing` |
-| Hold, flat, ss and ff | slack >= 0 | +0.302 ns at ss, +0.047 ns at ff, in both modes | `make check-flat-timing` |
-| Clock insertion through both levels | at most 6.0 ns | 5.687 ns at ss, 3.182 ns at tt, 2.111 ns at ff (late, derated) | `make check-flat-timing` |
-| Clock skew through both levels | at most 0.7 ns | 0.487 ns at ss, 0.273 ns at tt, 0.184 ns at ff | `make check-flat-timing` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release`; no pin over the 0.75 ns slew limit | `make signoff`, `runs/signoff_btag_top.txt`, `runs/signoff_btag_top_release.txt` |
+| Setup, flat across both levels | slack >= 0 | +0.413 ns in func, +8.738 ns in shift | `make check-flat-timing` |
+| Hold, flat, ss and ff | slack >= 0 | +0.359 ns at ss (+0.383 ns in shift), +0.051 ns at ff, in both modes | `make check-flat-timing` |
+| Clock insertion through both levels | at most 6.0 ns | 5.686 ns at ss, 3.177 ns at tt, 2.110 ns at ff (late, derated) | `make check-flat-timing` |
+| Clock skew through both levels | at most 0.7 ns | 0.486 ns at ss, 0.268 ns at tt, 0.183 ns at ff | `make check-flat-timing` |
 | Engine alone, setup and hold | slack >= 0 | +1.116 ns, +0.057 ns at ff | engine sign-off |
-| Port budgets, all four placements | project's budgets (40%, ring outputs 50%) | 33 of 36 rows hold; the hold side of the result bus at ff misses by 12, 12 and 16 ps at `u_engine_1` to `u_engine_3` (paths keep 0.096 ns of hold slack) | `make check-bus-plan` |
+| Port budgets, all four placements | project's budgets (40%, ring outputs 50%, result held 0.1 ns) | all 36 rows hold; `ring_out` of `u_engine_3` uses 41.941 of 50 ns, the result bus's hold side at ff keeps 0.084 ns or more | `make check-bus-plan` |
 | Broadcast latency | equal for all engines, at most 5 | 2 cycles for each engine, final netlists | `make check-broadcast-latency` |
 | Static IR drop through both levels | 3% per rail (top 2%, engine 1%) | VPWR 0.030%, VGND 0.023% under the worst engine; top alone 0.065% and 0.185% | `make check-ir` |
 | Power on the workload | | top 115.4 mW with 4 mW for each SRAM, engine 6.2 mW | sign-off `power` |
@@ -78,12 +78,14 @@ The RTL is frozen at commit db50580. From here on an RTL change needs a reason f
 
 ## Status
 
-Closed: the specification, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, scan at both levels with the top's chains through the engines, both levels routed to GDS with their clock trees, the engine's sign-off (also with `--release`), timing across both levels in both modes at every corner, the clock insertion and skew limits, the drop, the floorplan targets and the project's checks with their fault cases.
+Closed: the specification, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, scan at both levels with the top's chains through the engines, both levels routed to GDS with their clock trees, sign-off of both levels (also with `--release`), timing across both levels in both modes at every corner, the clock insertion and skew limits, the drop, the floorplan targets, the bus plan and the project's checks with their fault cases. `signoff/pending` is empty. The closure work and its builds are in `runs/closure.rst`.
 
-Open, each with its figure and cause in `signoff/pending`: the top's slew and capacitance at sign-off, and the hold side of the result bus budget in the bus plan. The closure work and its builds are in `runs/closure.rst`.
+Weaknesses that stay listed: the ring clock's skew inside the top is 1.013 ns at ss (no limit applies to it; hold is met), the repair's slew rounds move cells in the logic between the SRAM rows, which is packed to 80 to 92%, and the post-route clock balance repeats two procedures of the tree stage (`runs/closure.rst`).
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`. Its figures are the table above, from the release build, whose `make signoff` lines are in `runs/make_signoff.txt`. `signoff run --release` passes on both levels (`runs/signoff_btag_engine_release.txt`, `runs/signoff_btag_top_release.txt`); those runs read the third-round build's layout, which the release build's fourth round left unchanged (`runs/closure.rst`, Builds of the second pass).
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures are the table above, from the release build, whose `make signoff` lines are in `runs/make_signoff.txt`. `signoff run signoff/btag_engine.toml --release` passes on that build (`runs/signoff_btag_engine_release.txt`). The top's `--release` run (`runs/signoff_btag_top_release.txt`) fails on the electrical check alone, with 30 checks passing, as the release bars leave nothing open.
-
-The design is not signed off. Closed at this release: the engine's sign-off, setup and hold across both levels, clock insertion (5.687 ns at ss against 6.0 ns) and skew (0.487 ns against 0.7 ns), the drop, DRC, LVS, the floorplan and scan targets, coverage and mutants. Open: the top's electrical check (slew at 107 pins at ss and 7 at tt, worst 1.716 ns against 0.75 ns, and one pin at 179.3 fF against 154.7 fF) and the hold side of the result bus budget at ff (12 to 16 ps at three engines, with the paths' own hold slack positive). The hand-off views come from `make handoff` on the same build.
+Release 1.0 is tagged `v1.0`. Its build left the top's electrical check open (slew at 107 pins at ss, worst 1.716 ns, and one pin at 179.3 fF) and missed the hold side of the result bus budget at ff by 12 to 16 ps; the design was not signed off at that release. Its records are in `runs/closure.rst` (Release 1.0 build).
