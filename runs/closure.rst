@@ -204,3 +204,7 @@ Result bus hold side at ff           -0.016 to +0.037 ns            +0.084 to +0
 Ring clock skew (info)               0.375 ns                       1.013 ns
 Top cell area (sign-off)             466,728 um2                    467,298 um2
 ===================================  =============================  ==============================
+
+The release build's checkout took one commit during the run: the emptied pending list (commit 38b7015) was pulled in after the flow had started and before the top's sign-off, because the third-round build had shown that the two electrical rows no longer matched a failure. No stage of the flow reads that file, and the checks' scripts are those of commit 02614b9.
+
+Not run or left open in this pass: the engine alone in flat timing (``make check-flat-timing-engine``); a ``make signoff`` from an empty build folder at the commit that holds these records (its flow files are those of commit 02614b9); the timing of the ring clock's split apart from the rest of the repair. ``make handoff`` on the release build ran the top's final stage once more before writing the views, as it did on the release 1.0 build, for a reason in make's view of the stamps that was again not found. The logic between the SRAM rows stays packed to 80 to 92%, which is why the repair needs its rounds; placement there was not changed in this pass.
