@@ -11,11 +11,19 @@ set ::clock_tree_built [expr {![string match "*3_place*" $load_from]}]
 source flow/common/load.tcl
 file mkdir $view_dir
 
-# Abstract LEF
+# Abstract LEF with antenna figures on its pins
 # Every layer that the level uses is blocked outside its pins. The top routes
 # over an engine on met5 alone.
+set abstract_lef $view_dir/$level.lef
 if {$::env(VIEW) eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+    write_abstract_lef -bloat_occupied_layers $abstract_lef
+    source flow/common/antenna_lef.tcl
+    exit
+}
+
+# Annotate a LEF already in the view folder, as the fault check does
+if {$::env(VIEW) eq "antenna"} {
+    source flow/common/antenna_lef.tcl
     exit
 }
 
