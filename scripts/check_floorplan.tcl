@@ -161,6 +161,216 @@ foreach sram $srams {
 judge keep-outs [expr {![llength $intruders]}] \
     "[llength $srams] SRAMs with $keep_out um, [llength $intruders] intruders [join [lrange $intruders 0 4] {, }]"
 
+# Placement density in 50 um squares
+# A square's free area is its part of the core less the macros, grown by the
+# keep-out, and the hard blockages. Squares less than a quarter free are
+# slivers beside macros and are skipped. Fill and decap cells (masters named
+# *fill* or *decap*) are left out, since only the finished layout has them, so
+# that placed and final layouts read alike. Taps, clock cells and antenna
+# diodes count.
+
+# Area of a union of boxes
+proc covered_area {boxes} {
+    set xs [lsort -integer -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
+    set ys [lsort -integer -unique [concat {*}[lmap box $boxes {list [lindex $box 1] [lindex $box 3]}]]]
+    set area 0
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+        foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+            foreach box $boxes {
+                lassign $box xl yl xh yh
+                if {$xl <= $x0 && $x1 <= $xh && $yl <= $y0 && $y1 <= $yh} {
+                    incr area [expr {($x1 - $x0) * ($y1 - $y0)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
+set density_limit [expr {[info exists ::env(DENSITY_LIMIT)] ? $::env(DENSITY_LIMIT) : 0.80}]
+
+# Measure the density of one database's squares
+# Only the placed database is judged: the later stages add the clock tree,
+# repair buffers and antenna diodes, and the limit keeps room for them.
+proc square_density {block stage judged} {
+    global halo density_limit checked_db
+    set density_csv [expr {[info exists ::env(DENSITY_CSV)] && $judged ? $::env(DENSITY_CSV) :
+        [file join [file dirname $checked_db] reports density_$stage.csv]}]
+    set square [ord::microns_to_dbu 50.0]
+    set core [$block getCoreArea]
+    set core_xl [$core xMin]
+    set core_yl [$core yMin]
+    set core_xh [$core xMax]
+    set core_yh [$core yMax]
+    set columns [expr {([$core dx] + $square - 1) / $square}]
+    set rows [expr {([$core dy] + $square - 1) / $square}]
+
+    # Collect macros with keep-outs, hard blockages and cells
+    # Soft and partial blockages still take cells, so their area stays free.
+    set obstacles {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+            set box [$blockage getBBox]
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set unplaced {}
+    array unset cell_area
+    array unset cell_count
+    array unset master_kind
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![info exists master_kind($master)]} {
+            if {[regexp {fill|decap} [$master getName]]} {
+                set master_kind($master) skip
+            } elseif {[$master isBlock]} {
+                set master_kind($master) macro
+            } else {
+                set master_kind($master) cell
+            }
+        }
+        if {$master_kind($master) eq "skip"} {
+            continue
+        }
+        if {![$inst isPlaced]} {
+            lappend unplaced [$inst getName]
+            continue
+        }
+        set box [$inst getBBox]
+        set xl [$box xMin]
+        set yl [$box yMin]
+        set xh [$box xMax]
+        set yh [$box yMax]
+        if {$master_kind($master) eq "macro"} {
+            lappend obstacles [list [expr {$xl - $halo}] [expr {$yl - $halo}] [expr {$xh + $halo}] [expr {$yh + $halo}]]
+            continue
+        }
+
+        # Split the cell's area over the squares that it touches
+        set column [expr {min($columns - 1, max(0, (($xl + $xh) / 2 - $core_xl) / $square))}]
+        set row [expr {min($rows - 1, max(0, (($yl + $yh) / 2 - $core_yl) / $square))}]
+        incr cell_count([expr {$row * $columns + $column}])
+        for {set row [expr {max(0, ($yl - $core_yl) / $square)}]} \
+            {$row <= min($rows - 1, ($yh - 1 - $core_yl) / $square)} {incr row} {
+            set dy [expr {min($yh, $core_yl + ($row + 1) * $square, $core_yh) - max($yl, $core_yl + $row * $square)}]
+            for {set column [expr {max(0, ($xl - $core_xl) / $square)}]} \
+                {$column <= min($columns - 1, ($xh - 1 - $core_xl) / $square)} {incr column} {
+                set dx [expr {min($xh, $core_xl + ($column + 1) * $square, $core_xh) - max($xl, $core_xl + $column * $square)}]
+                if {$dx > 0 && $dy > 0} {
+                    set index [expr {$row * $columns + $column}]
+                    if {[info exists cell_area($index)]} {
+                        incr cell_area($index) [expr {$dx * $dy}]
+                    } else {
+                        set cell_area($index) [expr {$dx * $dy}]
+                    }
+                }
+            }
+        }
+    }
+
+    # Clip the obstacles to the squares
+    array unset covered
+    foreach obstacle $obstacles {
+        lassign $obstacle xl yl xh yh
+        for {set row [expr {max(0, ($yl - $core_yl) / $square)}]} \
+            {$row <= min($rows - 1, ($yh - 1 - $core_yl) / $square)} {incr row} {
+            for {set column [expr {max(0, ($xl - $core_xl) / $square)}]} \
+                {$column <= min($columns - 1, ($xh - 1 - $core_xl) / $square)} {incr column} {
+                set box [list \
+                    [expr {max($xl, $core_xl + $column * $square)}] \
+                    [expr {max($yl, $core_yl + $row * $square)}] \
+                    [expr {min($xh, $core_xl + ($column + 1) * $square, $core_xh)}] \
+                    [expr {min($yh, $core_yl + ($row + 1) * $square, $core_yh)}]]
+                if {[lindex $box 0] < [lindex $box 2] && [lindex $box 1] < [lindex $box 3]} {
+                    lappend covered([expr {$row * $columns + $column}]) $box
+                }
+            }
+        }
+    }
+
+    # Measure each square
+    set um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    set lines [list "x_um,y_um,width_um,height_um,free_um2,cell_area_um2,cells,density"]
+    set counted {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set index [expr {$row * $columns + $column}]
+            set xl [expr {$core_xl + $column * $square}]
+            set yl [expr {$core_yl + $row * $square}]
+            set width [expr {min($xl + $square, $core_xh) - $xl}]
+            set height [expr {min($yl + $square, $core_yh) - $yl}]
+            set free [expr {$width * $height}]
+            if {[info exists covered($index)]} {
+                set free [expr {$free - [covered_area $covered($index)]}]
+            }
+            set used [expr {[info exists cell_area($index)] ? $cell_area($index) : 0}]
+            set cells [expr {[info exists cell_count($index)] ? $cell_count($index) : 0}]
+            set density ""
+            if {4 * $free >= $square * $square} {
+                set density [expr {double($used) / $free}]
+                lappend counted [list $density [microns $xl] [microns $yl] $cells]
+            }
+            lappend lines [format "%.2f,%.2f,%.2f,%.2f,%.1f,%.1f,%d,%s" [microns $xl] [microns $yl] \
+                [microns $width] [microns $height] [expr {$free / $um2}] [expr {$used / $um2}] $cells \
+                [expr {$density eq "" ? "" : [format "%.4f" $density]}]]
+        }
+    }
+
+    # Write the table for a density map
+    set written [expr {![catch {
+        file mkdir [file dirname $density_csv]
+        set csv [open $density_csv w]
+        puts $csv [join $lines \n]
+        close $csv
+    } message]}]
+
+    # Report the densest squares
+    set counted [lsort -real -decreasing -index 0 $counted]
+    foreach entry [lrange $counted 0 9] {
+        lassign $entry density x y cells
+        puts [format "info %-14s %5.1f%% in the square at (%.2f, %.2f) um in %s, %d cells" density [expr {100.0 * $density}] $x $y $stage $cells]
+    }
+    if {![string is double -strict $density_limit]} {
+        judge density 0 "limit '$density_limit' is not a number"
+    } elseif {!$written} {
+        judge density 0 "table not written: $message"
+    } elseif {[llength $unplaced]} {
+        judge density 0 "[llength $unplaced] cells unplaced [join [lrange $unplaced 0 4] {, }]"
+    } elseif {![llength $counted]} {
+        judge density 0 "no square counted"
+    } else {
+        set densities [lmap entry $counted {lindex $entry 0}]
+        set above 0
+        foreach density $densities {
+            if {$density > $density_limit} {
+                incr above
+            }
+        }
+        puts [format "info %-14s mean %.1f%% over %d squares of 50 um in $stage, %d above %g%%" density \
+            [expr {100.0 * [tcl::mathop::+ {*}$densities] / [llength $densities]}] [llength $densities] $above [expr {100.0 * $density_limit}]]
+        lassign [lindex $counted 0] density x y
+        set text [format "densest square %.1f%% at (%.2f, %.2f) um in %s, limit %g%% when placed, table in %s" \
+            [expr {100.0 * $density}] $x $y $stage [expr {100.0 * $density_limit}] $density_csv]
+        if {$judged} {
+            judge density [expr {$density <= $density_limit}] $text
+        } else {
+            puts [format "info %-14s %s" density $text]
+        }
+    }
+}
+
+# Judge the placed database, and report the checked one beside it
+set checked_stage [file rootname [file tail $checked_db]]
+if {$placed_block eq ""} {
+    judge density 0 "placed database $placed_path not found"
+} elseif {$placed_block eq $block} {
+    square_density $block $checked_stage 1
+} else {
+    square_density $placed_block [file rootname [file tail $placed_path]] 1
+    square_density $block $checked_stage 0
+}
+
 # Pin sides
 set die [$block getDieArea]
 set misplaced {}
