@@ -8,7 +8,7 @@ FLAT_ENGINE_PARASITICS ?= build/signoff/btag_engine/parasitics
 FLAT_JOBS ?= 2
 FLAT_SESSIONS := FLAT_JOBS=$(FLAT_JOBS) FLAT_MODES="func shift" FLAT_CORNERS="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95"
 
-.PHONY: check-flat-timing check-flat-timing-engine check-flat-timing-fault
+.PHONY: check-flat-timing check-flat-timing-engine check-flat-timing-fault check-flat-timing-ring-fault
 
 # Both levels, each engine copy under its own path
 check-flat-timing:
@@ -22,18 +22,31 @@ check-flat-timing-engine:
 	@$(FLAT_SESSIONS) scripts/flat_timing/run.sh btag_engine build/checks/flat_timing/btag_engine \
 		$(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_PARASITICS)
 
-# The check must fail on the engine with its clock port net loaded a
-# thousand times, in the functional mode at the slow corner
+# Run the engine alone with one clock port net loaded a thousand times, in
+# the functional mode at the slow corner, and expect the check to fail
+define flat_fault
+	@rm -rf build/checks/flat_timing/$(1)
+	@mkdir -p build/checks/flat_timing/$(1)/parasitics
+	@tclsh scripts/flat_timing/spoil_spef.tcl $(FLAT_ENGINE_PARASITICS)/ss_100C_1v60.spef \
+		build/checks/flat_timing/$(1)/parasitics/ss_100C_1v60.spef $(2) 1000
+	@if FLAT_MODES=func FLAT_CORNERS=ss_100C_1v60 scripts/flat_timing/run.sh btag_engine build/checks/flat_timing/$(1) \
+		$(FLAT_ENGINE_NETLIST) build/checks/flat_timing/$(1)/parasitics > build/checks/flat_timing/$(1)/check.log 2>&1; then \
+		cat build/checks/flat_timing/$(1)/check.log; \
+		echo "$@: the check passed a loaded $(2) net"; exit 1; fi
+	@grep -q '^flat timing: FAIL$$' build/checks/flat_timing/$(1)/check.log
+endef
+
+# The insertion delay of clk must fail
 check-flat-timing-fault:
 	@echo "[check] flat timing with the engine's clock net loaded a thousand times, expected to fail"
-	@rm -rf build/checks/flat_timing/fault
-	@mkdir -p build/checks/flat_timing/fault/parasitics
-	@tclsh scripts/flat_timing/spoil_spef.tcl $(FLAT_ENGINE_PARASITICS)/ss_100C_1v60.spef \
-		build/checks/flat_timing/fault/parasitics/ss_100C_1v60.spef clk 1000
-	@if FLAT_MODES=func FLAT_CORNERS=ss_100C_1v60 scripts/flat_timing/run.sh btag_engine build/checks/flat_timing/fault \
-		$(FLAT_ENGINE_NETLIST) build/checks/flat_timing/fault/parasitics > build/checks/flat_timing/fault/check.log 2>&1; then \
-		cat build/checks/flat_timing/fault/check.log; \
-		echo "check-flat-timing-fault: the check passed a loaded clock net"; exit 1; fi
+	$(call flat_fault,fault,clk)
 	@grep -E '^func +ss_100C_1v60 clk insertion +FAIL' build/checks/flat_timing/fault/check.log
-	@grep -q '^flat timing: FAIL$$' build/checks/flat_timing/fault/check.log
 	@echo "check-flat-timing-fault: the insertion delay failed as expected"
+
+# ring_clk is held to the same limits, so its check must fail alone
+check-flat-timing-ring-fault:
+	@echo "[check] flat timing with the engine's ring clock net loaded a thousand times, expected to fail"
+	$(call flat_fault,ring_fault,ring_clk)
+	@grep -E '^func +ss_100C_1v60 ring_clk (insertion|skew) +FAIL' build/checks/flat_timing/ring_fault/check.log
+	@grep -E '^func +ss_100C_1v60 clk (insertion|skew) +PASS' build/checks/flat_timing/ring_fault/check.log
+	@echo "check-flat-timing-ring-fault: the ring clock failed as expected, and clk passed"

@@ -4,92 +4,12 @@
 # whose pins change loses its extracted parasitics, and timing it again
 # would read it without wire, so nothing is measured after the first edit.
 
-# Read the engine's latency from its slow-corner view
-# The view gives the engine's insertion as the clock pin's
-# min_clock_tree_path and max_clock_tree_path arcs, without the derate.
-set view [open build/btag_engine/abstract/btag_engine_ss_100C_1v60.lib]
-set view_text [read $view]
-close $view
-set start [string first {pin("clk")} $view_text]
-set engine_latency {}
-foreach arc {min_clock_tree_path max_clock_tree_path} {
-    set found [string first $arc $view_text $start]
-    if {$start < 0 || $found < 0 || ![regexp -start $found {values\("([0-9.]+)"\)} $view_text -> latency]} {
-        error "clock eco: no $arc on the engine view's clk pin"
-    }
-    lappend engine_latency $latency
-}
+source flow/btag_top/clock_util.tcl
 
-# Find the window of the engines' registers
-# The late derate of 5% applies inside the engine as at the top.
-set derate 1.05
-set engine_low 1e9
-set engine_high -1e9
-set means {}
-foreach pin [get_pins u_engine_*/clk] {
-    set arrival [get_property $pin arrival_max_rise]
-    set engine_low [expr {min($engine_low, $arrival + $derate * [lindex $engine_latency 0])}]
-    set engine_high [expr {max($engine_high, $arrival + $derate * [lindex $engine_latency 1])}]
-    dict set means [get_full_name $pin] [expr {$arrival + $derate * ([lindex $engine_latency 0] + [lindex $engine_latency 1]) / 2}]
-}
-
-# Group the top's clk sinks by the cell that drives them
-# Only drivers whose every load is a sink count, so that a delay moves no
-# other branch. The engines' clock pins, which the timer counts among the
-# register clock pins, are handled on their own.
-set clock_sinks [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]]
-foreach sram [get_cells -filter "ref_name=~sky130_sram_*"] {
-    lappend clock_sinks [get_pins [get_full_name $sram]/clk0] [get_pins [get_full_name $sram]/clk1]
-}
-set sink_arrivals {}
-foreach pin $clock_sinks {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "btag_engine"} {
-        continue
-    }
-    if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "clk"} {
-        dict set sink_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
-    }
-}
-set groups {}
-set mixed 0
-dict for {name arrival} $sink_arrivals {
-    set net [get_nets -of_objects [get_pins $name]]
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-        continue
-    }
-    set cell [get_full_name [get_cells -of_objects $driver]]
-    if {![dict exists $groups $cell]} {
-        dict set groups $cell {}
-        foreach load [get_pins -of_objects $net -filter "direction==input"] {
-            if {![dict exists $sink_arrivals [get_full_name $load]]} {
-                dict set groups $cell mixed
-                incr mixed
-                break
-            }
-        }
-    }
-    if {[dict get $groups $cell] ne "mixed"} {
-        dict lappend groups $cell $name
-    }
-}
-dict for {cell sinks} $groups {
-    if {$sinks ne "mixed"} {
-        dict set means $cell [expr {[tcl::mathop::+ {*}[lmap sink $sinks {dict get $sink_arrivals $sink}]] / [llength $sinks]}]
-    }
-}
-
-# Measure the delay cells
-# A delay's own delay is its output's arrival less its input's. The median
-# over the tree's delay cells is the step that a new one adds.
+# Measure a delay cell
+# A delay's own delay is its output's arrival less its input's.
 proc cell_delay {cell} {
     return [expr {[get_property [get_pins $cell/X] arrival_max_rise] - [get_property [get_pins $cell/A] arrival_max_rise]}]
-}
-set delay_cells [lmap cell [get_cells -quiet clkdelay*] {get_full_name $cell}]
-set step 0.2
-if {[llength $delay_cells]} {
-    set sorted [lsort -real [lmap cell $delay_cells {cell_delay $cell}]]
-    set step [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 # Find the registers and SRAM clock pins under a cell
@@ -97,41 +17,18 @@ if {[llength $delay_cells]} {
 # with the registers beside them and are not counted.
 proc registers_below {cell} {
     set sinks {}
-    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-        if {[[sta::sta_to_db_pin $output] getNet] eq "NULL"} {
-            continue
-        }
-        foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-            set load [get_cells -of_objects $pin]
-            set master [get_property $load ref_name]
-            if {$master eq "btag_engine"} {
-                return engine
-            } elseif {[string match "sky130_sram_*" $master]} {
-                lappend sinks $pin
-            } elseif {[string match "*__dlxtn_*" $master]} {
-                continue
-            } elseif {[get_property $pin is_register_clock] && ![string match "*__sdlclkp_*" $master]} {
-                lappend sinks $pin
-            } else {
-                set below [registers_below $load]
-                if {$below eq "engine"} {
-                    return engine
-                }
-                lappend sinks {*}$below
-            }
+    foreach pin [clock_loads $cell] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master eq "btag_engine"} {
+            return engine
+        } elseif {![string match "*__dlxtn_*" $master]} {
+            lappend sinks $pin
         }
     }
     return $sinks
 }
 
-# Find the delay cells that can go
-# A delay cell can go where no engine hangs below it, or where it is one of
-# a chain of single-load delay cells right ahead of an engine pin.
-set removable {}
-foreach cell $delay_cells {
-    set below [registers_below [get_cells $cell]]
-    dict set removable $cell [expr {$below ne "engine" && [llength $below] > 0}]
-}
+# Find the delay cells right ahead of an engine pin
 proc engine_chain {pin} {
     set chain {}
     while {1} {
@@ -150,12 +47,7 @@ proc engine_chain {pin} {
     return $chain
 }
 
-# Find the floors of the groups and of the engines
-# A floor is the mean arrival less every delay that can go on the clock
-# path, so no group or engine can come earlier. The target is the engines'
-# floor, or the top's latest floor less half the engines' own spread where
-# that is later: the insertion delay is then the top's latest floor at
-# most, and the skew about the engines' own spread.
+# Find a tree cell's clock input
 proc clock_input {cell} {
     set input [get_pins -quiet $cell/CLK]
     if {![llength $input]} {
@@ -163,6 +55,8 @@ proc clock_input {cell} {
     }
     return $input
 }
+
+# Sum the delay cells that can go on a sink's clock path
 proc path_delay {pin} {
     global removable
     set total 0.0
@@ -179,150 +73,248 @@ proc path_delay {pin} {
     }
     return $total
 }
-set engine_chains {}
-set engine_floor -1e9
-set top_floor -1e9
-dict for {name mean} $means {
-    if {[string match u_engine_* $name]} {
-        set chain [engine_chain [get_pins $name]]
-        dict set engine_chains $name $chain
-        set engine_floor [expr {max($engine_floor, $mean - [tcl::mathop::+ 0.0 {*}[lmap cell $chain {cell_delay $cell}]])}]
-    } else {
-        set top_floor [expr {max($top_floor, $mean - [path_delay [clock_input $name]])}]
-    }
-}
-set clock_target [expr {max($engine_floor, $top_floor - ($engine_high - $engine_low) / 2)}]
 
-# Shorten delay chains that hold subtrees late
-# A chain starts at a delay cell that no single-load delay cell drives.
-# From its head, as many cells go as leave the latest register below at
-# the target less 0.1 ns or later, and the groups that this leaves early are
-# raised again below. Loads move to the chain's input net, which is routed
-# again. Chains over larger subtrees go first, and the registers below
-# count the delay taken out.
-set heads {}
-foreach cell $delay_cells {
-    if {![dict get $removable $cell]} {
-        continue
-    }
-    set input_net [get_nets -of_objects [get_pins $cell/A]]
-    set driver [get_pins -quiet -of_objects $input_net -filter "direction==output"]
-    if {[llength $driver] == 1 && [string match clkdelay* [get_full_name [get_cells -of_objects $driver]]]
-        && [llength [get_pins -of_objects $input_net -filter "direction==input"]] == 1} {
-        continue
-    }
-    lappend heads [list $cell [lmap pin [registers_below [get_cells $cell]] {get_full_name $pin}]]
-}
-set saved_at {}
-set removed {}
-foreach head [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $heads] {
-    lassign $head cell sinks
-    set latest -1e9
-    foreach sink $sinks {
-        set saved_before [expr {[dict exists $saved_at $sink] ? [dict get $saved_at $sink] : 0.0}]
-        set latest [expr {max($latest, [get_property [get_pins $sink] arrival_max_rise] - $saved_before)}]
-    }
-    set chain {}
-    set saved 0.0
-    set next $cell
-    while {[string match clkdelay* $next]} {
-        set delay [cell_delay $next]
-        if {$latest - $saved - $delay < $clock_target - 0.1} {
-            break
-        }
-        lappend chain $next
-        set saved [expr {$saved + $delay}]
-        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $next/X]] -filter "direction==input"]
-        if {[llength $loads] != 1} {
-            break
-        }
-        set next [get_full_name [get_cells -of_objects $loads]]
-    }
-    if {![llength $chain]} {
-        continue
-    }
-    foreach sink $sinks {
-        dict set saved_at $sink [expr {([dict exists $saved_at $sink] ? [dict get $saved_at $sink] : 0.0) + $saved}]
-    }
-    lappend removed {*}$chain
-}
-dict for {group sinks_of_group} $groups {
-    set first [lindex $sinks_of_group 0]
-    if {$sinks_of_group ne "mixed" && [dict exists $saved_at $first]} {
-        dict set means $group [expr {[dict get $means $group] - [dict get $saved_at $first]}]
-    }
-}
+# Balance each clock in turn
+# The ring clock's tree is balanced as one with the engines' ring_clk pins,
+# as the core clock's is with their clk pins. The clocks share no buffer,
+# so an edit on one tree leaves the other's timing as extracted.
+foreach clock_name $::clock_eco_clocks {
 
-# Shorten the chains ahead of the engines the same way
-dict for {name chain} $engine_chains {
-    set saved 0.0
-    foreach cell $chain {
-        set delay [cell_delay $cell]
-        if {[dict get $means $name] - $saved - $delay < $clock_target - 0.1} {
-            break
-        }
-        lappend removed $cell
-        set saved [expr {$saved + $delay}]
-    }
-    dict set means $name [expr {[dict get $means $name] - $saved}]
-}
+    # Read the engine's latency from its slow-corner view
+    set engine_latency [engine_view_latency $clock_name]
 
-# Take the cells out
-set block [ord::get_db_block]
-foreach name $removed {
-    set inst [$block findInst $name]
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm X] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
+    # Find the window of the engines' registers
+    # The late derate of 5% applies inside the engine as at the top.
+    set derate 1.05
+    set engine_low 1e9
+    set engine_high -1e9
+    set means {}
+    foreach pin [get_pins u_engine_*/$clock_name] {
+        set arrival [get_property $pin arrival_max_rise]
+        set engine_low [expr {min($engine_low, $arrival + $derate * [lindex $engine_latency 0])}]
+        set engine_high [expr {max($engine_high, $arrival + $derate * [lindex $engine_latency 1])}]
+        dict set means [get_full_name $pin] [expr {$arrival + $derate * ([lindex $engine_latency 0] + [lindex $engine_latency 1]) / 2}]
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    lappend ::clock_eco_nets [$input_net getName]
-}
-set means_after_removal [dict values $means]
 
-# Delay each early group's driver, or an early engine's pin
-# A group whose mean arrival lies more than 0.1 ns before the target gets
-# the number of clkbuf_8 cells ahead of its driver that brings it nearest
-# the target.
-set delayed 0
-set added 0
-set predicted {}
-dict for {name mean} $means {
-    set count [expr {$clock_target - $mean > 0.1 ? max(1, round(($clock_target - $mean) / $step)) : 0}]
-    lappend predicted [expr {$mean + $count * $step}]
-    if {!$count} {
-        continue
+    # Group the top's sinks of the clock by the cell that drives them
+    # Only drivers whose every load is a sink count, so that a delay moves no
+    # other branch. The engines' clock pins, which the timer counts among the
+    # register clock pins, are handled on their own.
+    set clock_sinks [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_name]]
+    foreach sram [get_cells -filter "ref_name=~sky130_sram_*"] {
+        lappend clock_sinks [get_pins [get_full_name $sram]/clk0] [get_pins [get_full_name $sram]/clk1]
     }
-    if {[string match u_engine_* $name]} {
-        set input [get_pins $name]
-        set box [[sta::sta_to_db_pin $input] getBBox]
-    } else {
-        set input [get_pins -quiet $name/CLK]
-        if {![llength $input]} {
-            set input [get_pins -quiet $name/A]
-        }
-        if {[llength $input] != 1} {
-            puts "clock eco: $name has no clock input pin, left"
+    set sink_arrivals {}
+    foreach pin $clock_sinks {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "btag_engine"} {
             continue
         }
-        set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+        if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq $clock_name} {
+            dict set sink_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
     }
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_full_name [get_nets -of_objects $input]] \
-            -load_pins [list $input] -location $location -buffer_name clkdelay -net_name clkdelay_net
-        incr added
+    set groups {}
+    set mixed 0
+    dict for {name arrival} $sink_arrivals {
+        set net [get_nets -of_objects [get_pins $name]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $groups $cell]} {
+            dict set groups $cell {}
+            foreach load [get_pins -of_objects $net -filter "direction==input"] {
+                if {![dict exists $sink_arrivals [get_full_name $load]]} {
+                    dict set groups $cell mixed
+                    incr mixed
+                    break
+                }
+            }
+        }
+        if {[dict get $groups $cell] ne "mixed"} {
+            dict lappend groups $cell $name
+        }
     }
-    incr delayed
+    dict for {cell sinks} $groups {
+        if {$sinks ne "mixed"} {
+            dict set means $cell [expr {[tcl::mathop::+ {*}[lmap sink $sinks {dict get $sink_arrivals $sink}]] / [llength $sinks]}]
+        }
+    }
+
+    # Measure the delay cells of this clock's tree
+    # The median over them is the step that a new one adds.
+    set delay_cells {}
+    foreach cell [get_cells -quiet clkdelay*] {
+        if {$clock_name in [lmap clock [get_property [get_pins [get_full_name $cell]/A] clocks] {get_name $clock}]} {
+            lappend delay_cells [get_full_name $cell]
+        }
+    }
+    set step 0.2
+    if {[llength $delay_cells]} {
+        set sorted [lsort -real [lmap cell $delay_cells {cell_delay $cell}]]
+        set step [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
+
+    # Find the delay cells that can go
+    # A delay cell can go where no engine hangs below it, or where it is one of
+    # a chain of single-load delay cells right ahead of an engine pin.
+    set removable {}
+    foreach cell $delay_cells {
+        set below [registers_below [get_cells $cell]]
+        dict set removable $cell [expr {$below ne "engine" && [llength $below] > 0}]
+    }
+    # Find the floors of the groups and of the engines
+    # A floor is the mean arrival less every delay that can go on the clock
+    # path, so no group or engine can come earlier. The target is the engines'
+    # floor, or the top's latest floor less half the engines' own spread where
+    # that is later: the insertion delay is then the top's latest floor at
+    # most, and the skew about the engines' own spread.
+    set engine_chains {}
+    set engine_floor -1e9
+    set top_floor -1e9
+    dict for {name mean} $means {
+        if {[string match u_engine_* $name]} {
+            set chain [engine_chain [get_pins $name]]
+            dict set engine_chains $name $chain
+            set engine_floor [expr {max($engine_floor, $mean - [tcl::mathop::+ 0.0 {*}[lmap cell $chain {cell_delay $cell}]])}]
+        } else {
+            set top_floor [expr {max($top_floor, $mean - [path_delay [clock_input $name]])}]
+        }
+    }
+    set clock_target [expr {max($engine_floor, $top_floor - ($engine_high - $engine_low) / 2)}]
+
+    # Shorten delay chains that hold subtrees late
+    # A chain starts at a delay cell that no single-load delay cell drives.
+    # From its head, as many cells go as leave the latest register below at
+    # the target less 0.1 ns or later, and the groups that this leaves early are
+    # raised again below. Loads move to the chain's input net, which is routed
+    # again. Chains over larger subtrees go first, and the registers below
+    # count the delay taken out.
+    set heads {}
+    foreach cell $delay_cells {
+        if {![dict get $removable $cell]} {
+            continue
+        }
+        set input_net [get_nets -of_objects [get_pins $cell/A]]
+        set driver [get_pins -quiet -of_objects $input_net -filter "direction==output"]
+        if {[llength $driver] == 1 && [string match clkdelay* [get_full_name [get_cells -of_objects $driver]]]
+            && [llength [get_pins -of_objects $input_net -filter "direction==input"]] == 1} {
+            continue
+        }
+        lappend heads [list $cell [lmap pin [registers_below [get_cells $cell]] {get_full_name $pin}]]
+    }
+    set saved_at {}
+    set removed {}
+    foreach head [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $heads] {
+        lassign $head cell sinks
+        set latest -1e9
+        foreach sink $sinks {
+            set saved_before [expr {[dict exists $saved_at $sink] ? [dict get $saved_at $sink] : 0.0}]
+            set latest [expr {max($latest, [get_property [get_pins $sink] arrival_max_rise] - $saved_before)}]
+        }
+        set chain {}
+        set saved 0.0
+        set next $cell
+        while {[string match clkdelay* $next]} {
+            set delay [cell_delay $next]
+            if {$latest - $saved - $delay < $clock_target - 0.1} {
+                break
+            }
+            lappend chain $next
+            set saved [expr {$saved + $delay}]
+            set loads [get_pins -of_objects [get_nets -of_objects [get_pins $next/X]] -filter "direction==input"]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set next [get_full_name [get_cells -of_objects $loads]]
+        }
+        if {![llength $chain]} {
+            continue
+        }
+        foreach sink $sinks {
+            dict set saved_at $sink [expr {([dict exists $saved_at $sink] ? [dict get $saved_at $sink] : 0.0) + $saved}]
+        }
+        lappend removed {*}$chain
+    }
+    dict for {group sinks_of_group} $groups {
+        set first [lindex $sinks_of_group 0]
+        if {$sinks_of_group ne "mixed" && [dict exists $saved_at $first]} {
+            dict set means $group [expr {[dict get $means $group] - [dict get $saved_at $first]}]
+        }
+    }
+
+    # Shorten the chains ahead of the engines the same way
+    dict for {name chain} $engine_chains {
+        set saved 0.0
+        foreach cell $chain {
+            set delay [cell_delay $cell]
+            if {[dict get $means $name] - $saved - $delay < $clock_target - 0.1} {
+                break
+            }
+            lappend removed $cell
+            set saved [expr {$saved + $delay}]
+        }
+        dict set means $name [expr {[dict get $means $name] - $saved}]
+    }
+
+    # Take the cells out
+    set block [ord::get_db_block]
+    foreach name $removed {
+        set inst [$block findInst $name]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm X] getNet]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        lappend ::clock_eco_nets [$input_net getName]
+    }
+    set means_after_removal [dict values $means]
+
+    # Delay each early group's driver, or an early engine's pin
+    # A group whose mean arrival lies more than 0.1 ns before the target gets
+    # the number of clkbuf_8 cells ahead of its driver that brings it nearest
+    # the target.
+    set delayed 0
+    set added 0
+    set predicted {}
+    dict for {name mean} $means {
+        set count [expr {$clock_target - $mean > 0.1 ? max(1, round(($clock_target - $mean) / $step)) : 0}]
+        lappend predicted [expr {$mean + $count * $step}]
+        if {!$count} {
+            continue
+        }
+        if {[string match u_engine_* $name]} {
+            set input [get_pins $name]
+            set box [[sta::sta_to_db_pin $input] getBBox]
+        } else {
+            set input [get_pins -quiet $name/CLK]
+            if {![llength $input]} {
+                set input [get_pins -quiet $name/A]
+            }
+            if {[llength $input] != 1} {
+                puts "clock eco: $name has no clock input pin, left"
+                continue
+            }
+            set box [[sta::sta_to_db_inst [get_cells $name]] getBBox]
+        }
+        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_full_name [get_nets -of_objects $input]] \
+                -load_pins [list $input] -location $location -buffer_name clkdelay -net_name clkdelay_net
+            incr added
+        }
+        incr delayed
+    }
+    puts [format "clock eco: $clock_name: engines' registers %.3f to %.3f ns before, target %.3f ns, delay step %.3f ns" \
+        $engine_low $engine_high $clock_target $step]
+    puts [format "clock eco: $clock_name: %d groups and engines from %.3f to %.3f ns after %d delay cells taken out" \
+        [dict size $means] [tcl::mathfunc::min {*}$means_after_removal] [tcl::mathfunc::max {*}$means_after_removal] [llength $removed]]
+    puts [format "clock eco: $clock_name: %d delayed by %d cells, predicted from %.3f to %.3f ns, %d drivers with other loads left" \
+        $delayed $added [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted] $mixed]
 }
-puts [format "clock eco: engines' registers %.3f to %.3f ns before, target %.3f ns, delay step %.3f ns" \
-    $engine_low $engine_high $clock_target $step]
-puts [format "clock eco: %d groups and engines from %.3f to %.3f ns after %d delay cells taken out" \
-    [dict size $means] [tcl::mathfunc::min {*}$means_after_removal] [tcl::mathfunc::max {*}$means_after_removal] [llength $removed]]
-puts [format "clock eco: %d delayed by %d cells, predicted from %.3f to %.3f ns, %d drivers with other loads left" \
-    $delayed $added [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted] $mixed]

@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 source flow/common/corner_reports.tcl
 source flow/common/clock_tree.tcl
 source flow/btag_top/util.tcl
+source flow/btag_top/clock_util.tcl
 set reports $build/reports
 set block [ord::get_db_block]
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
@@ -63,24 +64,12 @@ proc region_of {pin} {
 }
 
 # Read the engine's latency from its slow-corner view
-# The view gives the engine's own insertion as a clock pin's
-# min_clock_tree_path and max_clock_tree_path arcs. The top's registers are
-# balanced to the engine pin's arrival plus the middle of the two, so that
-# they sit in the middle of the engine registers' spread.
-set view [open build/btag_engine/abstract/btag_engine_ss_100C_1v60.lib]
-set view_text [read $view]
-close $view
+# The top's registers are balanced to the engine pin's arrival plus the
+# middle of the view's two arcs, so that they sit in the middle of the
+# engine registers' spread.
 set engine_latency {}
 foreach clock {clk ring_clk} {
-    set start [string first "pin(\"$clock\")" $view_text]
-    set latencies {}
-    foreach arc {min_clock_tree_path max_clock_tree_path} {
-        set found [string first $arc $view_text $start]
-        if {$start < 0 || $found < 0 || ![regexp -start $found {values\("([0-9.]+)"\)} $view_text -> latency]} {
-            error "cts: no $arc on the engine view's $clock pin"
-        }
-        lappend latencies $latency
-    }
+    set latencies [engine_view_latency $clock]
     dict set engine_latency $clock [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2}]
     puts "cts: engine $clock latency $latencies ns at the slow corner, balanced to [dict get $engine_latency $clock] ns"
 }
@@ -284,9 +273,11 @@ run_trunk clk [get_pins [get_full_name $root]/A] \
     [list [list $middle_x $root_y] [list $corner_x $root_y] [list $corner_x $pin_y] [list $pin_x $pin_y]] 1
 
 # Build the ring clock's tree
-# The top's ring node and the first ring lockup latch form one region. Each
-# engine's ring branch buffer also clocks the lockup latch in front of that
-# engine's ring chain. The trunk rises from the south pin to the spine split.
+# The top's ring node forms one region. Each engine's ring branch buffer
+# also clocks the lockup latch in front of that engine's ring chain, the
+# one after the ring node's own chain too. That latch stands beside engine
+# 0, 1,300 um from the ring node: in the region, it took the region's
+# group buffer across the die, whose slew the post-route repair then split.
 set ring_top {}
 set ring_extras {}
 foreach pin [get_pins -of_objects [get_nets ring_clk] -filter "direction==input"] {
@@ -294,12 +285,14 @@ foreach pin [get_pins -of_objects [get_nets ring_clk] -filter "direction==input"
     if {[get_property $cell ref_name] eq "btag_engine"} {
         continue
     }
-    if {[regexp {^scan_lockup_ring_([0-9]+)$} [get_full_name $cell] -> engine]} {
-        dict lappend ring_extras u_engine_$engine $pin
+    set engine [lockup_engine $cell]
+    if {[string match "*__dlxtn_*" [get_property $cell ref_name]] && $engine ne ""} {
+        dict lappend ring_extras $engine $pin
     } else {
         lappend ring_top $pin
     }
 }
+puts "cts: ring_clk lockup latches at the engines: [dict size $ring_extras]"
 puts "cts: ring_clk region, [llength $ring_top] clock loads"
 dict set heads ring [region_head ring_clk node $ring_top]
 set ring_split [engine_branches ring_clk ring_clk $ring_extras]
@@ -323,34 +316,76 @@ set_propagated_clock [all_clocks]
 # the target. Only clock buffers serve as delays, the cells the
 # rest of both trees is built of, so that a balance made at the slow corner
 # scales with the tree to the other corners.
-proc clock_sinks {inst} {
-    set sinks {}
-    foreach output [get_pins -of_objects $inst -filter "direction==output"] {
-        if {[[sta::sta_to_db_pin $output] getNet] eq "NULL"} {
-            continue
-        }
-        foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
-            set master [get_property [get_cells -of_objects $pin] ref_name]
-            if {[regexp {^(btag_engine|sky130_sram_)|__dlxtn_} $master]} {
-                lappend sinks $pin
-            } elseif {[get_property $pin is_register_clock] && ![string match "*__sdlclkp_*" $master]} {
-                lappend sinks $pin
-            } else {
-                lappend sinks {*}[clock_sinks [get_cells -of_objects $pin]]
-            }
-        }
-    }
-    return $sinks
-}
-
 proc branch_arrival {branch} {
     global engine_latency
     if {[get_property [get_cells -of_objects $branch] ref_name] eq "btag_engine"} {
         set clock [lindex [split [get_full_name $branch] /] end]
         return [expr {[get_property $branch arrival_max_rise] + [dict get $engine_latency $clock]}]
     }
-    set arrivals [lmap pin [clock_sinks [get_cells -of_objects $branch]] {get_property $pin arrival_max_rise}]
+    set arrivals [lmap pin [clock_loads [get_cells -of_objects $branch]] {get_property $pin arrival_max_rise}]
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Find the least filled 25 um square within 25 um of a point
+# Delay cells stacked at their branch's pin had packed 31 delay cells and
+# the gated branches' buffers into one 50 um square of the input band,
+# which then held more cell area than its free area. A chain goes instead
+# to the emptiest square nearby that no macro's keep-out covers.
+proc fill_grid {} {
+    global fill fill_blocked
+    set block [ord::get_db_block]
+    array unset fill
+    set fill_blocked {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend fill_blocked [list [expr {[ord::dbu_to_microns [$box xMin]] - 12.0}] [expr {[ord::dbu_to_microns [$box yMin]] - 12.0}] \
+                [expr {[ord::dbu_to_microns [$box xMax]] + 12.0}] [expr {[ord::dbu_to_microns [$box yMax]] + 12.0}]]
+            continue
+        }
+        set key [expr {int([ord::dbu_to_microns [$box xMin]] / 25)}],[expr {int([ord::dbu_to_microns [$box yMin]] / 25)}]
+        set fill($key) [expr {([info exists fill($key)] ? $fill($key) : 0.0) + [$box getDX] * [$box getDY] / 1e6}]
+    }
+}
+proc open_spot {x y area} {
+    global fill fill_blocked block
+    set die [$block getCoreArea]
+    set best {}
+    set best_fill 1e9
+    for {set dx -1} {$dx <= 1} {incr dx} {
+        for {set dy -1} {$dy <= 1} {incr dy} {
+            set cx [expr {(int($x / 25) + $dx) * 25 + 12.5}]
+            set cy [expr {(int($y / 25) + $dy) * 25 + 12.5}]
+            if {$cx < [ord::dbu_to_microns [$die xMin]] + 5 || $cx > [ord::dbu_to_microns [$die xMax]] - 5
+                || $cy < [ord::dbu_to_microns [$die yMin]] + 5 || $cy > [ord::dbu_to_microns [$die yMax]] - 5} {
+                continue
+            }
+            set covered 0
+            foreach box $fill_blocked {
+                lassign $box xl yl xh yh
+                if {$cx > $xl && $cx < $xh && $cy > $yl && $cy < $yh} {
+                    set covered 1
+                    break
+                }
+            }
+            if {$covered} {
+                continue
+            }
+            set key [expr {int($cx / 25)}],[expr {int($cy / 25)}]
+            set used [expr {[info exists fill($key)] ? $fill($key) : 0.0}]
+            set used [expr {$used + 10.0 * (abs($dx) + abs($dy))}]
+            if {$used < $best_fill} {
+                set best_fill $used
+                set best [list $cx $cy $key]
+            }
+        }
+    }
+    if {![llength $best]} {
+        return [list $x $y]
+    }
+    lassign $best cx cy key
+    set fill($key) [expr {([info exists fill($key)] ? $fill($key) : 0.0) + $area}]
+    return [list $cx $cy]
 }
 
 proc balance {groups tolerance parasitics} {
@@ -358,6 +393,7 @@ proc balance {groups tolerance parasitics} {
     set targets {}
     for {set round 0} {$round < 10} {incr round} {
         estimate_parasitics -$parasitics
+        fill_grid
         set added 0
         if {$parasitics eq "global_routing"} {
             global_route -start_incremental
@@ -375,9 +411,11 @@ proc balance {groups tolerance parasitics} {
                 if {$gap <= $tolerance} {
                     continue
                 }
-                for {set cell 0} {$cell < int(($gap - $tolerance) / $step) + 1} {incr cell} {
+                set count [expr {int(($gap - $tolerance) / $step) + 1}]
+                set spot [open_spot {*}[pin_location $branch] [expr {20.0 * $count}]]
+                for {set cell 0} {$cell < $count} {incr cell} {
                     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_full_name [get_nets -of_objects $branch]] \
-                        -load_pins [list $branch] -location [pin_location $branch] \
+                        -load_pins [list $branch] -location $spot \
                         -buffer_name clkdelay -net_name clkdelay_net
                     incr added
                 }

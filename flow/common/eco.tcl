@@ -267,9 +267,12 @@ foreach name $resized {
 }
 puts "eco: $sized drivers sized up, $buffered buffered, $split split"
 
-# Balance the top's clock tree on the extracted wires
-# This follows the slew repair, so that it balances the tree as it stays.
-if {$level eq "btag_top" && $round == 1} {
+# Balance the top's clock trees on the extracted wires
+# This follows the slew repair, so that it balances the trees as they stay.
+# A net that the slew repair splits is timed without its wire until the
+# next round's extraction, so round 2 balances the ring clock once more.
+set ::clock_eco_clocks [dict get {1 {clk ring_clk} 2 ring_clk 3 {} 4 {}} $round]
+if {$level eq "btag_top" && [llength $::clock_eco_clocks]} {
     source flow/btag_top/clock_eco.tcl
 
     # Read the constraints again, so that each port budget takes the

@@ -307,12 +307,13 @@ dict for {clock list} $arrivals {
 }
 close $latency_file
 
-# Judge insertion delay and skew of clk, and report ring_clk
+# Judge insertion delay and skew of both clocks
+# The clock targets name no clock, so ring_clk is held to the same limits.
 set latency_limit $::env(LATENCY_LIMIT)
 set skew_limit $::env(SKEW_LIMIT)
 foreach clock {clk ring_clk} {
     if {![dict exists $arrivals $clock]} {
-        result "$clock insertion" "no sink reached by $clock" [expr {$clock eq "clk" ? "FAIL" : "info"}]
+        result "$clock insertion" "no sink reached by $clock" FAIL
         continue
     }
     set sorted [lsort -real -index 0 [dict get $arrivals $clock]]
@@ -322,11 +323,6 @@ foreach clock {clk ring_clk} {
     set insertion_text [format "%.3f ns late arrival at %s, %d sinks" $latest $latest_pin [llength $sorted]]
     set skew_text [format "%.3f ns, earliest %.3f ns at %s, latest %.3f ns at %s" \
         $skew $earliest $earliest_pin $latest $latest_pin]
-    if {$clock ne "clk"} {
-        result "$clock insertion" $insertion_text info
-        result "$clock skew" $skew_text info
-        continue
-    }
     result "$clock insertion" "$insertion_text, limit $latency_limit ns" [expr {$latest > $latency_limit ? "FAIL" : "PASS"}]
     result "$clock skew" "$skew_text, limit $skew_limit ns" [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
 }
