@@ -46,6 +46,7 @@ FORCE:
 # Run a tool for level $* and stage $(2), log and time it, and check the log
 define run
 	@echo "[flow] $* $(2)"
+	$(if $(NO_FLOW),@echo "$* $(2) is out of date and NO_FLOW forbids a rebuild (see the stamps and their .inputs files)"; exit 1)
 	@mkdir -p build/$*/logs build/$*/reports
 	@start=$$(date +%s); \
 		LEVEL=$* $(1) > build/$*/logs/$(2).log 2>&1 || { tail -n 40 build/$*/logs/$(2).log; exit 1; }; \
@@ -76,15 +77,15 @@ build/%/2_floorplan.stamp: $$(wildcard flow/$$*/floorplan.tcl flow/$$*/pdn.tcl f
 build/%/3_place.stamp: $$(wildcard flow/$$*/place.tcl flow/$$*/util.tcl) build/%/2_floorplan.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 
-build/%/4_cts.stamp: $$(wildcard flow/$$*/cts.tcl) build/%/3_place.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+build/%/4_cts.stamp: $$(wildcard flow/$$*/cts.tcl flow/$$*/clock_util.tcl) build/%/3_place.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 build/%/5_1_grt.stamp: flow/common/route.tcl build/%/4_cts.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 build/%/5_route.stamp: flow/common/route.tcl build/%/5_1_grt.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
-build/%/5_3_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl $$(wildcard flow/$$*/clock_eco.tcl) build/%/5_route.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+build/%/5_3_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl $$(wildcard flow/$$*/clock_eco.tcl flow/$$*/clock_util.tcl) build/%/5_route.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
-build/%/5_4_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl build/%/5_3_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+build/%/5_4_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl $$(wildcard flow/$$*/clock_eco.tcl flow/$$*/clock_util.tcl) build/%/5_3_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 build/%/5_5_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl build/%/5_4_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
@@ -167,7 +168,7 @@ build/kit/%.lib build/kit/%.lef: flow/common/sram_views.sh
 # Engine views for the top
 # Each corner is written in a session of its own, because with several
 # corners loaded every view gets the slow corner's clock to output.
-build/btag_engine/abstract.stamp: flow/common/abstract.tcl build/btag_engine/$(ENGINE_VIEW_STAGE).odb $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(call FINAL_SPEF,btag_engine)) $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+build/btag_engine/abstract.stamp: flow/common/abstract.tcl flow/common/antenna_lef.tcl build/btag_engine/$(ENGINE_VIEW_STAGE).odb $(if $(filter 6_final,$(ENGINE_VIEW_STAGE)),$(call FINAL_SPEF,btag_engine)) $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 
 define view
@@ -192,8 +193,16 @@ LEVELS := btag_engine btag_top
 MODES := func shift
 HANDOFF := $(foreach level,$(LEVELS),$(addprefix build/handoff/$(level)/$(level),.gds .lef .v \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES),_$(mode).sdc)))
-.PHONY: handoff
-handoff: $(HANDOFF)
+# The hand-off reuses the signed-off build: a flow stage that is out of date
+# stops it, and make's own account of why is kept.
+.PHONY: handoff handoff-views
+handoff:
+	@mkdir -p build/handoff
+	@$(MAKE) --no-print-directory --debug=b NO_FLOW=1 handoff-views > build/handoff/make.log 2>&1 || { \
+		grep -E 'out of date|newer than target|does not exist' build/handoff/make.log | grep -v FORCE | head -n 20; exit 1; }
+	@grep -E '^\[(flow|stamp)\]' build/handoff/make.log || true
+	@echo "handoff: views written from the signed-off build, no flow stage run"
+handoff-views: $(HANDOFF)
 
 build/handoff/%.gds: build/$$(notdir $$*)/6_final.gds
 	@mkdir -p $(dir $@)
@@ -201,7 +210,7 @@ build/handoff/%.gds: build/$$(notdir $$*)/6_final.gds
 build/handoff/%.v: build/$$(notdir $$*)/6_final.v
 	@mkdir -p $(dir $@)
 	cp $< $@
-build/handoff/%.lef: build/$$(notdir $$*)/6_final.odb flow/common/abstract.tcl
+build/handoff/%.lef: build/$$(notdir $$*)/6_final.odb flow/common/abstract.tcl flow/common/antenna_lef.tcl
 	$(call view,$@,$(notdir $*),lef,$<,CORNERS=tt_025C_1v80)
 
 define handoff_views
@@ -225,19 +234,42 @@ check-floorplan-%: build/%/$(FLOORPLAN_STAGE).odb build/%/3_place.odb
 	@LEVEL=$* CHECK_DB=$< PLACED_DB=build/$*/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
 		| tee build/$*/reports/check_floorplan_$(FLOORPLAN_STAGE).txt | grep -E '^(ok|FAIL|info|check_floorplan)'
 
-# The floorplan check must fail on a spoiled engine: a pin on the north edge
-# and the router allowed onto met5
+# The floorplan check must fail on a spoiled engine: a pin on the north edge,
+# the router allowed onto met5 and a hard blockage on placed logic
 check-floorplan-fault: build/btag_engine/3_place.odb
 	@echo "[check] floorplan check on a spoiled engine, expected to fail"
 	@mkdir -p build/checks
 	@CHECK_DB=$< SPOILED_DB=build/checks/spoiled_engine.odb \
 		openroad -no_init -exit scripts/spoil_floorplan.tcl > build/checks/spoil_floorplan.log 2>&1
-	@if LEVEL=btag_engine CHECK_DB=build/checks/spoiled_engine.odb \
+	@if LEVEL=btag_engine CHECK_DB=build/checks/spoiled_engine.odb DENSITY_CSV=build/checks/density_spoiled.csv \
 		openroad -no_init -exit scripts/check_floorplan.tcl > build/checks/check_spoiled.txt 2>&1; then \
 		echo "check-floorplan-fault: the check passed a spoiled engine"; exit 1; fi
 	@grep -q '^FAIL pin-sides' build/checks/check_spoiled.txt
 	@grep -q '^FAIL layers' build/checks/check_spoiled.txt
-	@echo "check-floorplan-fault: pin-sides and layers failed as expected"
+	@grep -q '^FAIL density' build/checks/check_spoiled.txt
+	@echo "check-floorplan-fault: pin-sides, layers and density failed as expected"
+
+# The antenna figures must fail on a spoiled engine LEF: a pin renamed to one
+# that the engine lacks, and an output turned into an input
+ANTENNA_FAULT_LEF ?= build/btag_engine/abstract/btag_engine.lef
+ANTENNA_FAULT_DB ?= build/btag_engine/$(ENGINE_VIEW_STAGE).odb
+ANTENNA_FAULT_DIR ?= build/checks/antenna_lef
+.PHONY: check-antenna-lef-fault
+check-antenna-lef-fault: $(ANTENNA_FAULT_LEF) $(ANTENNA_FAULT_DB)
+	@echo "[check] antenna figures on a spoiled engine LEF, expected to fail"
+	@rm -rf $(ANTENNA_FAULT_DIR)
+	@mkdir -p $(ANTENNA_FAULT_DIR)
+	@sed -e 's/^\(  PIN\|  END\) bc_track\[0\]$$/\1 bc_track[64]/' \
+		-e '/^  PIN res_valid$$/,/^  END res_valid$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' \
+		$(ANTENNA_FAULT_LEF) > $(ANTENNA_FAULT_DIR)/btag_engine.lef
+	@if LEVEL=btag_engine VIEW=antenna VIEW_FROM=$(ANTENNA_FAULT_DB) VIEW_DIR=$(ANTENNA_FAULT_DIR)/ CORNERS=tt_025C_1v80 \
+		openroad -no_init -exit flow/common/abstract.tcl > $(ANTENNA_FAULT_DIR)/check.log 2>&1; then \
+		echo "check-antenna-lef-fault: figures were written on a spoiled LEF"; exit 1; fi
+	@grep '^antenna: fault' $(ANTENNA_FAULT_DIR)/check.log
+	@grep -q '^antenna: fault bc_track\[64\]: in the LEF, not in the database$$' $(ANTENNA_FAULT_DIR)/check.log
+	@grep -q '^antenna: fault bc_track\[0\]: in the database, not in the LEF$$' $(ANTENNA_FAULT_DIR)/check.log
+	@grep -q '^antenna: fault res_valid: INPUT in the LEF, OUTPUT in the database$$' $(ANTENNA_FAULT_DIR)/check.log
+	@echo "check-antenna-lef-fault: the renamed pin and the turned output failed as expected"
 
 # Early sign-off: constraints and taps, on the placed engine and the top's netlist
 .PHONY: early-btag_engine early-btag_top
@@ -279,13 +311,13 @@ signoff-btag_engine: build/btag_engine/6_final.gds build/btag_engine/1_synth.v
 signoff-btag_top: build/btag_top/6_final.gds build/btag_top/1_synth.v $(ENGINE_VIEWS) signoff-btag_engine
 	-signoff run signoff/btag_top.toml -j $(THREADS) 2>&1 | tee build/signoff_btag_top.log
 
-SIGNOFF_CHECKS := check-floorplan-btag_engine check-floorplan-btag_top check-flat-timing check-ir check-bus-plan \
+SIGNOFF_CHECKS := check-floorplan-btag_engine check-floorplan-btag_top check-flat-timing check-flat-timing-engine check-ir check-bus-plan \
 	check-fourstate check-broadcast-latency check-scan \
-	check-floorplan-fault check-flat-timing-fault check-ir-fault check-faults
+	check-floorplan-fault check-flat-timing-fault check-flat-timing-ring-fault check-ir-fault check-antenna-lef-fault check-faults
 signoff-checks: signoff-btag_top
 	-@rm -f build/signoff_checks.failed
 	@for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=6_final SCAN_STAGE=6_final \
+		$(MAKE) --no-print-directory $$check NO_FLOW=1 FLOORPLAN_STAGE=6_final SCAN_STAGE=6_final \
 			LATENCY_TOP=build/btag_top/6_final.v LATENCY_ENGINE=build/btag_engine/6_final.v \
 			|| echo $$check >> build/signoff_checks.failed; \
 	done
