@@ -193,26 +193,34 @@ LEVELS := btag_engine btag_top
 MODES := func shift
 HANDOFF := $(foreach level,$(LEVELS),$(addprefix build/handoff/$(level)/$(level),.gds .lef .v \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES),_$(mode).sdc)))
-# The hand-off reuses the signed-off build: a flow stage that is out of date
-# stops it, and make's own account of why is kept.
+# The hand-off reuses the signed-off build. A first make, with NO_FLOW set,
+# stops on any final stage that is out of date and keeps make's own account
+# of why. The views are then written with the final stages' files held as
+# they are: with the engine's views written first in the same make, make
+# 4.4.1 ran the top's final stage again although its stamp was older than
+# its database.
+FINAL_FILES := $(foreach level,$(LEVELS),$(addprefix build/$(level)/6_final,.odb .gds .v .def) $(call FINAL_SPEF,$(level)))
 .PHONY: handoff handoff-views
 handoff:
 	@mkdir -p build/handoff
-	@$(MAKE) --no-print-directory --debug=b NO_FLOW=1 handoff-views > build/handoff/make.log 2>&1 || { \
+	@$(MAKE) --no-print-directory --debug=b NO_FLOW=1 $(FINAL_FILES) > build/handoff/make.log 2>&1 || { \
 		grep -E 'out of date|newer than target|does not exist' build/handoff/make.log | grep -v FORCE | head -n 20; exit 1; }
-	@grep -E '^\[(flow|stamp)\]' build/handoff/make.log || true
+	@echo "handoff: the final stages of both levels are up to date"
+	@$(MAKE) --no-print-directory NO_FLOW=1 $(addprefix -o ,$(FINAL_FILES)) handoff-views
 	@echo "handoff: views written from the signed-off build, no flow stage run"
 handoff-views: $(HANDOFF)
 
-build/handoff/%.gds: build/$$(notdir $$*)/6_final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-build/handoff/%.v: build/$$(notdir $$*)/6_final.v
-	@mkdir -p $(dir $@)
-	cp $< $@
-build/handoff/%.lef: build/$$(notdir $$*)/6_final.odb flow/common/abstract.tcl flow/common/antenna_lef.tcl
-	$(call view,$@,$(notdir $*),lef,$<,CORNERS=tt_025C_1v80)
-
+# Hand-off views of each level
+define handoff_level
+build/handoff/$(1)/$(1).gds: build/$(1)/6_final.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+build/handoff/$(1)/$(1).v: build/$(1)/6_final.v
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+build/handoff/$(1)/$(1).lef: build/$(1)/6_final.odb flow/common/abstract.tcl flow/common/antenna_lef.tcl
+	$$(call view,$$@,$(1),lef,$$<,CORNERS=tt_025C_1v80)
+endef
 define handoff_views
 build/handoff/$(1)/$(1)_$(2).lib: build/$(1)/6_final.odb build/$(1)/6_final_$(2).spef flow/common/abstract.tcl
 	$$(call view,$$@,$(1),lib,$$<,CORNERS=$(2))
@@ -224,6 +232,7 @@ define handoff_constraints
 build/handoff/$(1)/$(1)_$(2).sdc: build/$(1)/6_final.odb flow/common/abstract.tcl $(CONSTRAINTS)
 	$$(call view,$$@,$(1),sdc,$$<,CORNERS=ss_100C_1v60 MODE=$(2))
 endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_views,$(level),$(corner)))))
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_constraints,$(level),$(mode)))))
 
