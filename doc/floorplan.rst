@@ -130,6 +130,29 @@ The placer's trial buffers from the timing-driven passes are dropped rather than
 
 No region constrains the spine's registers. Inclusive regions for each engine's stations and evaluation slice, the broadcast register and the decision were tried on the first netlist: the placement wirelength doubled (3.64 against 1.81 m), and a 65-cell region for the broadcast register made the placer diverge. Timing-driven placement alone puts the stations and slices under their engines, because their buses run straight to the engines' pins.
 
+Placement density
+-----------------
+
+The floorplan check measures every 50 um square of the core: the area of the cells placed in it, fill and decap cells aside, over its free area, which is the square less the macros with their 10 um keep-out and the hard blockages. Squares with less than a quarter of their area free are slivers beside macros and are not counted. The check judges the placed database and reports the final layout beside it, with the ten densest squares of each and a table of every square (``build/LEVEL/reports/density_STAGE.csv``).
+
+The limit is 80% on the placed database. The stages after placement add cells where the placement already put logic: the tree's leaf buffers and delay cells, the repair buffers and the antenna diodes. On the release 1.1 build the top's densest squares rose from 76% when placed to 88 to 95% on the final layout, most of it in the tree stage, which took the square at (1129.9, 560.9) um from 68.5% to 97.0%. A square placed above 80% leaves no room for that.
+
+Global placement at a target density of 0.6 is not what packs the input band: no square of the top is above 76.2% when placed, nor of the engine above 67.7%. The tree stage packed it. It stacked each branch's delay cells on the branch's pin, 31 of them in that one square beside 16 leaf buffers of the configuration registers' gated branches (release 1.1 build). The delay cells of a branch now go to the least filled 25 um square within 25 um of its pin. A window of 75 um was tried first and dropped, because the longer wires from the parent buffers made the branches late by up to 0.2 ns and widened the top's spread after the tree from 0.67 to 0.89 ns.
+
+The floorplan check gives, for the top (``make check-floorplan-btag_top``, and the same script on the tree stage's database):
+
+==========================  ==================================  ==================================
+Database                    Release 1.1 build                   Release 1.2 build
+==========================  ==================================  ==================================
+Placed (judged)             76.2%, none above 80%               76.2%, none above 80%
+After the tree              97.0%, 19 squares above 80%         93.3%, 16 squares above 80%
+Final layout                95.0%, 27 squares above 80%         93.9%, 26 squares above 80%
+==========================  ==================================  ==================================
+
+Each entry is the densest square and the count of squares above 80%. The densest final square lies under engine 0, at (179.9, 1360.9) um, where the antenna diodes held 359 um2 on the release 1.1 build. The engine's placed database reaches 67.7%, and its final layout 97.2% in the square at (102.8, 2.7) um on its south edge, where its clock tree enters. The engine was not placed again in this release.
+
+The relief is small, and the aim of a second repair round with no net over 90% of the slew limit was missed. That round found 3 nets at or over 0.675 ns, against 13 on the release 1.1 build: one logic net at 0.691 ns, which it sized, and two clock nets below the limit, which it leaves to the balanced tree. Rounds 3 and 4 found only those two clock nets and changed nothing (Closure of both levels, Third pass).
+
 Clock trees
 -----------
 
@@ -139,10 +162,10 @@ Clock trees
 #. The core clock's other loads are sorted into five regions: the spine under each engine, split halfway across the channels, and the south, which holds everything below the spine, the SRAM clock pins among it. Ungated registers and latches get a leaf, a mid and a clkbuf_8 end cell, so that they are as deep as a gated register. An SRAM clock pin gets a leaf of its own beside the pin. A region's gates and end cells are grouped by fives, near ones first, up to one head buffer.
 #. Each engine has a branch buffer under its clock pin that drives the pin and the head of the spine region beneath it. One split at the spine's middle drives all four branch buffers, because the 2.6 mm spine's RC adds only some 20 ps between the near and the far engines.
 #. The root sits in the input band at the die's middle and drives the split and the south region's head. The trunk runs from the clock pin at the southwest corner east along the port-0 strip, north past the table row and west along the band, with a clkbuf_16 every 1,500 um and one beside the pin. A repeater's own delay, about 0.3 ns at the slow corner, outweighs its segment's RC, so longer segments save buffer delay. A rule of double width and spacing on the trunk was tried and dropped, because incremental global routing stopped on its nets (GRT-0183) while the tree was balanced.
-#. The ring clock is built the same way: its node's registers form one region, and each engine's ring branch buffer also drives the lockup latch in front of that engine's ring chain. Its trunk rises from the south pin to the spine.
-#. Balancing runs inside each region first, then between the engine pins and the region heads. An engine pin counts with the engine's latency from its slow-corner view (the middle of the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs). Early branches take as many clkbuf_8 cells, about 0.2 ns each at the slow corner, as bring them within 0.1 ns of the latest branch at the start. The balance runs once on placement parasitics and again after a global route on its parasitics, because placement misjudged the spread of the south region.
+#. The ring clock is built the same way: its node's registers form one region, and each engine's ring branch buffer also drives the lockup latch in front of that engine's ring chain, ``scan_lockup_8`` before engine 0 among them. That latch stands beside engine 0, 1,300 um from the ring node. In the ring region, as it was up to release 1.1, it stretched the region's group buffer across the die, whose slew the post-route repair then split. Its trunk rises from the south pin to the spine.
+#. Balancing runs inside each region first, then between the engine pins and the region heads. An engine pin counts with the engine's latency from its slow-corner view (the middle of the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs). Early branches take as many clkbuf_8 cells, about 0.2 ns each at the slow corner, as bring them within 0.1 ns of the latest branch at the start. A branch's delay cells go to the least filled 25 um square within 25 um of its pin (Placement density). The balance runs once on placement parasitics and again after a global route on its parasitics, because placement misjudged the spread of the south region.
 #. Setup is repaired in functional mode, and hold with the shift enable free, at every corner.
-#. After routing, the repair stage balances the core clock again on the extracted wires, with the sign-off rules (``flow/btag_top/clock_eco.tcl``). Each group of registers on one driver, and each engine pin, is brought to one target by taking out delay cells that hold it late and adding clkbuf_8 cells ahead of it where it is early. The target is as low as the tree allows: the latest group's arrival with all its removable delays taken out, less half the engines' own spread, or the engines' own floor where that is later.
+#. After routing, the repair stage balances both clocks again on the extracted wires, with the sign-off rules (``flow/btag_top/clock_eco.tcl``): ``clk`` with the engines' ``clk`` pins, and ``ring_clk`` with their ``ring_clk`` pins, in the first repair round. The second round balances ``ring_clk`` once more, on the extraction of the first, because a net that the first round's slew repair splits is timed without its wire until then. Each group of registers on one driver, and each engine pin, is brought to one target by taking out delay cells that hold it late and adding clkbuf_8 cells ahead of it where it is early. The target is as low as the tree allows: the latest group's arrival with all its removable delays taken out, less half the engines' own spread, or the engines' own floor where that is later.
 
 The flow's reports of the tree (``4_cts_clock.txt``) come from a session with all three corners loaded, which gives a macro's internal latency from the slow corner's view at every corner. They read the registers' spread correctly at the slow corner only. The project's flat timing check, one session a corner, gives the figures that count.
 

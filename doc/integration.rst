@@ -13,19 +13,22 @@ Clocks and resets
 Clock insertion
 ---------------
 
-The figures below were measured on the release build, made by make signoff from an empty build folder in a clean checkout of commit 02614b9. The insertion delay is the latest arrival of the sampling edge of ``clk`` at any flip-flop or SRAM clock pin of either level (13,748 sinks), counted from the ``clk`` port with the constraints' 5% late derate. The skew is the spread between the earliest and the latest of those arrivals. Both were timed on the netlists of both levels with sign-off's extracted parasitics, each engine copy under its own instance. The specification's limits are 6.0 ns for the insertion delay and 0.7 ns for the skew.
+The figures below were measured on the release 1.2 build, made by make signoff from an empty build folder in a clean checkout of commit 73b665d. The insertion delay of a clock is the latest arrival of its sampling edge at any flip-flop or SRAM clock pin of either level, counted from its port with the constraints' 5% late derate: 13,748 sinks for ``clk`` and 728 for ``ring_clk``. The skew is the spread between the earliest and the latest of those arrivals. Both were timed on the netlists of both levels with sign-off's extracted parasitics, each engine copy under its own instance. The specification's limits, 6.0 ns for the insertion delay and 0.7 ns for the skew, hold for both clocks.
 
-.. table:: Insertion delay and skew of ``clk`` through both levels in the functional mode (make check-flat-timing on the release build)
+.. table:: Insertion delay and skew through both levels in the functional mode (make check-flat-timing on the release 1.2 build)
 
-   ===========  ===================  ==================================  =========
-   Corner       Earliest sink (ns)   Latest sink, insertion delay (ns)   Skew (ns)
-   ===========  ===================  ==================================  =========
-   ss           5.200                5.686                               0.486
-   tt           2.909                3.177                               0.268
-   ff           1.927                2.110                               0.183
-   ===========  ===================  ==================================  =========
+   ===========  ========  ===================  ==================================  =========
+   Corner       Clock     Earliest sink (ns)   Latest sink, insertion delay (ns)   Skew (ns)
+   ===========  ========  ===================  ==================================  =========
+   ss           clk       5.277                5.808                               0.532
+   tt           clk       2.952                3.237                               0.286
+   ff           clk       1.951                2.142                               0.191
+   ss           ring_clk  2.905                3.027                               0.121
+   tt           ring_clk  1.626                1.701                               0.075
+   ff           ring_clk  1.085                1.131                               0.046
+   ===========  ========  ===================  ==================================  =========
 
-The shift mode gives the same figures at every corner. The earliest sink is a register of ``u_engine_1`` at every corner. The latest is an SRAM clock pin of ``u_buffer_bank0`` at ss, a register of ``u_track_pipeline`` at tt and a register of ``u_track_buffer`` at ff.
+The shift mode gives the same figures at every corner. For ``clk`` the earliest sink is a register of ``u_engine_1`` and the latest an SRAM clock pin of ``u_buffer_bank0`` at every corner. For ``ring_clk`` the engines' 572 ring registers and the top's 156 lie within 0.12 ns of each other at ss.
 
 If you place the engine again, you need its own latency from the ``clk`` pin to its registers. The engine's timing views (``btag_engine_CORNER.lib``) give it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``clk`` pin, for the earliest and the latest register. The table gives the rising arcs, because every register of the engine samples on the rising edge. These are the view's figures without the derate, so apply the constraints' 5% derate before you compare them with the flat figures above.
 
@@ -59,14 +62,14 @@ In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 M
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final stage of the release build. The top's GDS holds the engines' and the SRAMs' layouts, so it is the assembled design. Each Liberty view and each SPEF is made in a session with its corner alone, because with several corners loaded every view takes the slow corner's clock to output. The SPEF files are extracted with the kit's OpenRCX rules and the cut resistances that sign-off uses: the maximum rules at the slow corner, the nominal at the typical and the minimum at the fast. The engine's pin order and port budgets are in the bus plan.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final stage of the release build. It first checks that no final stage is out of date, and stops rather than rebuild one, so the views come from the databases that were signed off. The top's GDS holds the engines' and the SRAMs' layouts, so it is the assembled design. Each Liberty view and each SPEF is made in a session with its corner alone, because with several corners loaded every view takes the slow corner's clock to output. The SPEF files are extracted with the kit's OpenRCX rules and the cut resistances that sign-off uses: the maximum rules at the slow corner, the nominal at the typical and the minimum at the fast. The engine's pin order and port budgets are in the bus plan.
 
 =====================================  ===========  ============================  =====================================================================
 File                                   Level        Corner or mode                Made by
 =====================================  ===========  ============================  =====================================================================
 ``btag_top.gds``                       btag_top     all                           ``finish.tcl`` (stage 6_final), engines and SRAMs merged
 ``btag_engine.gds``                    btag_engine  all                           ``finish.tcl`` (stage 6_final)
-``LEVEL.lef``                          both         all                           ``abstract.tcl`` on 6_final, ``write_abstract_lef``
+``LEVEL.lef``                          both         all                           ``abstract.tcl`` on 6_final, ``write_abstract_lef`` and antenna figures
 ``LEVEL_ss_100C_1v60.lib``             both         ss, 1.60 V, 100 C             ``abstract.tcl`` on 6_final with its SPEF, ``write_timing_model``
 ``LEVEL_tt_025C_1v80.lib``             both         tt, 1.80 V, 25 C              the same
 ``LEVEL_ff_n40C_1v95.lib``             both         ff, 1.95 V, -40 C             the same
@@ -79,5 +82,13 @@ File                                   Level        Corner or mode              
 =====================================  ===========  ============================  =====================================================================
 
 Every SDC stands alone. It is written by the timer from the project's constraints on the final layout, so the port budgets are already resolved against the built tree: each port delay names, as its ``-reference_pin``, the register clock pin nearest the mean clock arrival, and the margins, derates and case analysis of the mode are written out. Chip integration needs neither the project's scripts nor the sign-off command to read them.
+
+Each abstract LEF carries antenna figures on its signal pins, so that a router and an antenna check above it can judge the nets that end at them. They are written by ``flow/common/antenna_lef.tcl`` from the level's final database and the cell LEFs, and they count the following:
+
+* ``ANTENNAGATEAREA`` on an input pin is the sum of the gate areas of every cell input on the pin's net inside the level, as the cell LEF gives them. An input with nothing on it inside the level gets 0 (``bc_track[61]`` and ``bc_track[62]`` of the engine, which the cone test does not read).
+* ``ANTENNADIFFAREA`` on an output pin is the diffusion area of the cell that drives it, with that of any antenna diode on the net. Every engine output is driven by a ``buf_4`` (0.891 um2).
+* ``ANTENNAPARTIALMETALAREA`` on a pin, for each routing layer, is the area of the level's own wire on the pin's net on that layer. It counts the whole net, not only the metal joined to the pin below a via, so it is an upper bound.
+
+An input whose net inside the level carries an antenna diode also gets ``ANTENNADIFFAREA``, the diodes' diffusion area (``scan_mode`` and ``ring_clk`` of the engine).
 
 The top's Liberty view counts the engines only through their own views, so a chip-level timing run that needs the paths inside the engines must read both netlists and both SPEF files, one engine copy under each instance path, as the project's flat timing check does.

@@ -114,7 +114,21 @@ Insertion through both levels          5.2 at most    Aim 5.4 ns, specification 
 Skew through both levels               0.5 at most    Specification 0.7 ns
 =====================================  =============  ==========================================================
 
-The release build measures, at ss: the engine registers at 5.200 to 5.576 ns, the top's own registers at 5.314 to 5.678 ns and the SRAM clock pins at 5.411 to 5.686 ns, so 5.686 ns of insertion and 0.486 ns of skew. The top's path to the engine pins came out at about 2.9 ns, not 2.3 ns, so the engine registers arrive 0.55 ns later than budgeted, and the top's latest registers, the buffer SRAMs' write clocks, set the insertion. The top's own registers are balanced to the engines' mean internal latency, read from the engine's slow-corner view, first on placement parasitics and then on global-route parasitics, in steps of one clkbuf_8 (about 0.2 ns) to within 0.1 ns of the target. The balance reads the top's branches on estimated parasitics and the engines' latency from a view of their extracted layout, so the window leaves about 0.1 ns on each side for the difference. On a boundary path about 2.6 ns of clock path inside the engine and the top's region is not shared, and the 5% derate on it adds about 0.13 ns of pessimism to each side, which the hold delay cells must cover at both the fast and the slow corner.
+The release 1.2 build measures, at ss: the engine registers at 5.277 to 5.672 ns, the top's own registers at 5.379 to 5.798 ns and the SRAM clock pins at 5.528 to 5.808 ns, so 5.808 ns of insertion and 0.532 ns of skew. The top's path to the engine pins came out at about 3.0 ns, not 2.3 ns, so the engine registers arrive about 0.6 ns later than budgeted, and the top's latest registers, the buffer SRAMs' write clocks, set the insertion. The top's own registers are balanced to the engines' mean internal latency, read from the engine's slow-corner view, first on placement parasitics and then on global-route parasitics, in steps of one clkbuf_8 (about 0.2 ns) to within 0.1 ns of the target. The balance reads the top's branches on estimated parasitics and the engines' latency from a view of their extracted layout, so the window leaves about 0.1 ns on each side for the difference. On a boundary path about 2.6 ns of clock path inside the engine and the top's region is not shared, and the 5% derate on it adds about 0.13 ns of pessimism to each side, which the hold delay cells must cover at both the fast and the slow corner.
+
+The ring clock is held to the same targets. Its period of 100 ns leaves its paths slack, so its tree is built for the skew between the ring node's registers and the engines' ring chains, which the ring's hold and the lockup latches of scan chain 8 depend on. The ring clock enters on the south edge. A root buffer beside the pin drives the head of the ring node's region in the port-0 strip, and a trunk north to a split at the spine's middle, which drives one branch buffer under each engine's ``ring_clk`` pin. Each branch buffer also clocks the lockup latch in front of its engine's ring chain. The split for the release build is:
+
+=====================================  =============  ==========================================================
+Part                                   Budget (ns)    Basis
+=====================================  =============  ==========================================================
+Engine's own tree, pin to registers    0.72 to 0.75   The engine's final layout alone, from its view
+Top, port to each engine pin           2.2            Root, trunk, split and branch buffer
+Ring node's registers                  2.9 to 3.1     Balanced to the engine pins' arrival plus 0.736 ns
+Insertion through both levels          3.1 at most    Specification 6.0 ns
+Skew through both levels               0.2 at most    Specification 0.7 ns
+=====================================  =============  ==========================================================
+
+The release 1.2 build measures, at ss, the engines' ring registers at 2.905 to 2.995 ns and the ring node's at 2.914 to 3.027 ns, so 3.027 ns of insertion and 0.121 ns of skew. Up to release 1.1 the lockup latch before engine 0 hung on the ring node's region, 1,300 um from the other ring registers. The region's group buffer then drove a net across the die, the post-route repair split it to meet the slew limit, and the split left the ring node's registers 1.0 ns apart.
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay is common to the launch and to the budget. The decision output register therefore has 12.5 - 0.4 - 5.6 = 6.5 ns from its clock pin to ``dec_data`` at the pin, whatever the insertion, and it sits at the east edge next to its pins. The sign-off check of port registers holds every port register within 3% of the period (0.375 ns) of the mean arrival.
 

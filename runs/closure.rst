@@ -208,3 +208,81 @@ Top cell area (sign-off)             466,728 um2                    467,298 um2
 The release build's checkout took one commit during the run: the emptied pending list (commit 38b7015) was pulled in after the flow had started and before the top's sign-off, because the third-round build had shown that the two electrical rows no longer matched a failure. No stage of the flow reads that file, and the checks' scripts are those of commit 02614b9.
 
 Not run or left open in this pass: the engine alone in flat timing (``make check-flat-timing-engine``); a ``make signoff`` from an empty build folder at the commit that holds these records (its flow files are those of commit 02614b9); the timing of the ring clock's split apart from the rest of the repair. ``make handoff`` on the release build ran the top's final stage once more before writing the views, as it did on the release 1.0 build, for a reason in make's view of the stamps that was again not found. The logic between the SRAM rows stays packed to 80 to 92%, which is why the repair needs its rounds; placement there was not changed in this pass.
+
+Third pass: the ring clock, antenna figures and the hand-off
+------------------------------------------------------------
+
+Release 1.1 signed off both levels but left the ring clock outside the clock targets, the engine's inputs without antenna figures, the input band packed and ``make handoff`` running the top's final stage again. This pass fixed each at its cause. The RTL is unchanged.
+
+Ring clock
+~~~~~~~~~~
+
+The ring tree was walked buffer by buffer at ss on the release 1.1 build, on its routed database before the repair (``5_route``) and on its final layout, each with its own extraction (a probe that is not in the repository). Before the repair the top's 156 ring registers lay within 3.966 to 4.304 ns. The ring region's group buffer (``ring_clk_node_group1_0``) drove four group buffers, one of them at (113, 1398) um for a single load: the lockup latch ``scan_lockup_8``, which stands beside engine 0 and joins the ring node's scan chain to the engine's. Its net's slew (0.848 ns) made the repair's first round split the group buffer into two copies halfway to the far loads. The two split branches came out 0.2 to 0.3 ns earlier, the head buffer 0.34 ns later with the copies' wire on its net, and the two branches left on the group buffer 0.4 ns later, with their delay cells from the tree stage unchanged, so the ring registers spread from 3.690 to 4.703 ns.
+
+The tree stage now hangs ``scan_lockup_8`` on engine 0's ring branch buffer, as the other three ring lockup latches hang on theirs, so the ring region covers the port-0 strip alone and the repair split nothing on either tree. The post-route clock balance now balances ``ring_clk`` with the engines' ``ring_clk`` pins as one tree, as it does ``clk``, in the first repair round and again in the second on the first round's extraction. On the release 1.2 build it took 5 delay cells out of the ring tree in round 1 and found nothing to change in round 2.
+
+The flat timing check holds ``ring_clk`` to the same insertion and skew limits as ``clk`` at every corner in both modes. ``make check-flat-timing-ring-fault`` loads the engine's ring clock net a thousand times in the engine's SPEF and expects the check to fail on ``ring_clk`` alone. It ran in ``make signoff`` on the release 1.2 build and failed as expected (240.165 ns of ring clock insertion at ss, ``clk`` passing).
+
+Clock balance procedures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage and the post-route balance now share one reading of the engine view's latency and one walk of the tree to its sinks (``flow/btag_top/clock_util.tcl``). The joined balance, run on the release 1.1 build's routed database, took out 223 delay cells and added 149 for ``clk``, as the release 1.1 balance did. The walk of ``flow/common/clock_tree.tcl`` that the engine uses is still separate, because joining it would move the engine's tree stage.
+
+Antenna figures at the engine's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's abstract LEF now carries ``ANTENNAGATEAREA`` on its 113 inputs (0.126 to 16.665 um2, ``scan_en`` the largest), ``ANTENNADIFFAREA`` on its 81 outputs (0.891 um2, every one a ``buf_4``) and on the two inputs with diodes, and partial metal areas of the engine's own wire on 192 pins. Two inputs, ``bc_track[61]`` and ``bc_track[62]``, have nothing on them inside the engine and get a gate area of 0. On the release 1.1 top the new LEF showed 12 nets breaking the antenna rule that the old one hid (``check_antennas``), ten of them ``bc_track`` bits of engine 3 on met3. The top's repair now sees them: its global-route step found 773 violations in its first round, and the final netlist holds 5,381 diodes against 5,243. The top's sign-off reports ``antenna`` with no note (release 1.1: "not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of btag_engine"), and DRC and LVS stay clean. ``make check-antenna-lef-fault`` renames one pin and turns an output into an input in a copy of the LEF and expects the figures' writer to stop. It failed as expected in ``make signoff``.
+
+The diodes on the reset nets to the engines are endpoints of the reset ports' exceptions, which now cover 6,020 endpoints instead of 5,960. Sign-off's ``record`` check failed on that figure in the release build's ``make signoff``, and ``signoff run --record`` on the same layout recorded it.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` right after ``make signoff`` on the release 1.2 build stopped at the top's final stage, as on the two earlier release builds, now with make's own account (``--debug=v``): the top's ``6_final.odb`` was to be remade although its only prerequisite, the content stamp, was older and had not been rewritten. It happened only when the engine's views were written earlier in the same make; ``make`` of any single view, or of all of them with the engine's already written, ran no stage. No stamp differed. The hand-off now proves every final-stage file up to date with ``NO_FLOW`` set, which stops on any stale stage and keeps make's account of why, and then writes the views with those files held by ``make -o``. The sign-off checks in ``make signoff`` run with ``NO_FLOW`` set too, so ``make check-flat-timing``, ``make check-bus-plan``, ``make check-ir``, the floorplan, scan and latency checks ran there without a flow stage. Every stamp now also writes the list of its inputs with their hashes, and keeps the list before.
+
+A probe that changed ``flow/common/finish.tcl`` and changed it back showed a weakness of the stamps: the stamp is rewritten twice, ends with its old hash but a new date, and its stage then counts as out of date. The release build's engine stamp was set back to its date after that probe; nothing else in the build was touched.
+
+Packing of the input band
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check now reports the densest 50 um squares of the placed and the final layout, and judges the placed one against 80%. Placement is not what packs the band: no square of the top is above 76.2% when placed. The tree stage is: on the release 1.1 build it took the square at (1129.9, 560.9) um from 68.5% to 97.0%, with 31 delay cells stacked on their branches' pins beside 16 leaf buffers of gated branches. The tree stage now puts a branch's delay cells in the least filled 25 um square within 25 um of its pin. A window of 75 um was tried on the release 1.1 placement and dropped: the parent buffers' longer wires made the branches up to 0.2 ns late and the top's spread after the tree 0.89 ns instead of 0.67 ns. With 25 um it was 0.60 ns.
+
+=====================================  =============================  =============================
+Densest square of the top              Release 1.1 build              Release 1.2 build
+=====================================  =============================  =============================
+Placed                                 76.2%, none above 80%          76.2%, none above 80%
+After the tree                         97.0%, 19 above 80%            93.3%, 16 above 80%
+Final layout                           95.0%, 27 above 80%            93.9%, 26 above 80%
+Repair rounds 1 to 4 at the top        58, 13, 6, 4 nets              51, 3, 2, 2 nets
+=====================================  =============================  =============================
+
+A net counts in a round at or over 90% of the 0.75 ns limit. The aim of a second round with no such net was missed: that round found one logic net at 0.691 ns, which it sized, and two clock nets below the limit, which the repair leaves to the balanced tree. The latest of those, a south-region group net of ``clk``, reads 0.74998 ns at ss on the flow's extraction, 0.02 ps under the limit; sign-off passed it. The relief of the packing is small, and the input band stays at 87 to 92% on the final layout.
+
+Release 1.2 build
+~~~~~~~~~~~~~~~~~
+
+``make -j2 signoff`` with ``THREADS=8`` ran from an empty build folder in a clean checkout of commit 73b665d and took no commit while it ran. The engine came out identical to release 1.1's (netlist and views byte for byte), with SIGNOFF PASS. The top failed sign-off on ``record`` alone (the excepted endpoints above), and every project check passed. ``signoff run --record`` on the same layout recorded the new figures (commit 6faa6ab), and ``make signoff`` ran again in that checkout, at commit 6b2c8e5, whose only other change is the hand-off target: no flow stage ran, since no flow input had changed. Both levels then gave SIGNOFF PASS (29 and 31 checks), every project check passed again, and ``make handoff`` right after it ran no flow stage and wrote all 22 views from an empty hand-off folder. ``signoff run --release`` passed on both levels. Figures at ss unless named (``make check-flat-timing``, ``make check-flat-timing-engine``, ``make check-bus-plan`` and sign-off):
+
+===================================  ==============================  ==============================
+Figure                               Release 1.1                     Release 1.2
+===================================  ==============================  ==============================
+Engine sign-off                      PASS, 29 checks                 PASS, 29 checks
+Top sign-off                         PASS, 31 checks                 PASS, 31 checks, after --record
+Top antenna check                    note: engine inputs unchecked   no note, 0 nets break a rule
+Setup, flat (func / shift)           +0.413 / +8.738 ns              +0.541 / +8.834 ns
+Hold, flat (ss / ff)                 +0.359 / +0.051 ns              +0.303 / +0.055 ns
+Insertion of ``clk`` (ss/tt/ff)      5.686 / 3.177 / 2.110 ns        5.808 / 3.237 / 2.142 ns
+Skew of ``clk`` (ss/tt/ff)           0.486 / 0.268 / 0.183 ns        0.532 / 0.286 / 0.191 ns
+Insertion of ``ring_clk``            4.703 / 2.622 / 1.715 ns        3.027 / 1.701 / 1.131 ns
+Skew of ``ring_clk``                 1.013 / 0.541 / 0.350 ns        0.121 / 0.075 / 0.046 ns
+Engine alone, flat                   not run                         setup +1.116 ns, hold +0.057 ns at ff
+Bus plan                             36 of 36 rows                   36 of 36 rows
+Result bus hold side at ff           +0.084 to +0.129 ns             +0.065 to +0.135 ns
+``ring_out`` of ``u_engine_3``       41.941 of 50 ns                 42.003 of 50 ns
+Top cell area (sign-off)             467,298 um2                     466,731 um2
+Power (top, sign-off)                115.4 mW                        115.3 mW
+===================================  ==============================  ==============================
+
+The ring clock now meets the clock targets at every corner, with 0.58 ns of skew to spare at ss. The core clock lost 0.12 ns of insertion and 0.05 ns of skew: the post-route balance set its target at 5.396 ns instead of 5.321 ns, and the buffer SRAMs' write clocks are again the latest sinks (5.808 ns, 0.19 ns under the limit). The tree stage's delay cells in their new squares are the one change on that tree; their share of the 0.12 ns was not timed apart.
+
+Not run or left open in this pass: a ``make signoff`` from an empty build folder at commit 6b2c8e5 or later, whose flow inputs equal those of 73b665d; the timing of the delay cells' new squares apart from the rest of the core clock's change; a placement change for the input band, which the tree stage packs; and the engine's own packing on its south edge (97.2% final), since the engine was not placed again.

@@ -17,3 +17,7 @@ third-round build,btag_engine,6_final (SIGNOFF PASS),db50580,1.116,0.000,0.057 (
 third-round build,btag_top,6_final (SIGNOFF FAIL: stale pending rows only),db50580,0.413 (flat),0.000,0.051 (ff),0,0,467298 (cells),46.1% placed; 47.8% final,closure.rst
 release 1.1 build,btag_engine,6_final (SIGNOFF PASS; --release PASS),db50580,1.116,0.000,0.057 (ff),0,0,147560 (cells),49.4% placed; 53.7% final,closure.rst
 release 1.1 build,btag_top,6_final (SIGNOFF PASS; --release PASS),db50580,0.413 (flat),0.000,0.051 (ff),0,0,467298 (cells),46.1% placed; 47.8% final,closure.rst
+tree stage with delay cells up to 75 um away (dropped),btag_top,4_cts,db50580,not recorded,not recorded,not recorded,not run,not run,not recorded,densest square 93% after the tree (a centre-binned probe, not the floorplan check); clk spread 0.887 ns,closure.rst
+tree stage with delay cells within 25 um,btag_top,4_cts,db50580,not recorded,not recorded,not recorded,not run,not run,not recorded,densest square 93.3% after the tree; clk spread 0.596 ns,closure.rst
+release 1.2 build,btag_engine,6_final (SIGNOFF PASS),db50580,1.116,0.000,0.057 (ff),0,0,147560 (cells),49.4% placed; 53.7% final,closure.rst
+release 1.2 build,btag_top,6_final (SIGNOFF FAIL: record only; SIGNOFF PASS after --record),db50580,0.541 (flat),0.000,0.055 (ff),0,0,466731 (cells),46.1% placed; 47.8% final,closure.rst

@@ -6,7 +6,7 @@ Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor 
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-Both levels reach SIGNOFF PASS in one `make signoff` from an empty build folder, and every project check passes on that build: flat timing at every corner in both modes, the clock insertion and skew limits through both levels, the drop, the floorplan and scan targets, broadcast latency, four-state outputs and the bus plan. `signoff/pending` is empty.
+Release 1.2 was built by one `make signoff` from an empty build folder, and every project check passes on that build: flat timing at every corner in both modes, the clock insertion and skew limits through both levels for `clk` and `ring_clk`, the engine alone in flat timing, the drop, the floorplan, density and scan targets, broadcast latency, four-state outputs and the bus plan. The engine signed off in that run; the top failed only the `record` check, on a figure that the release changed on purpose, and signs off after the figure was recorded (Release 1.2, below). `signoff/pending` is empty.
 
 ## Outline
 
@@ -19,25 +19,26 @@ The specification derives both outlines (Floorplan, Outline) from the first plac
 
 ## Targets and results
 
-Figures come from the release build: `make -j2 signoff` (`THREADS=8`) from an empty build folder in a clean checkout of commit 02614b9, into which the emptied pending list of commit 38b7015 was pulled before the top's sign-off ran; no flow input changed with it (`runs/closure.rst`, Builds of the second pass). The RTL is that of commit db50580. Timing figures are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns of setup uncertainty unless a corner is named, on the sign-off runs' extracted parasitics. Paths through the SRAMs rest on their typical-only views and are estimates.
+Figures come from the release 1.2 build: `make -j2 signoff` (`THREADS=8`) from an empty build folder in a clean checkout of commit 73b665d, and, for the top's sign-off, the same build's sign-off after its figures were recorded (Release 1.2, below). The RTL is that of commit db50580. Timing figures are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns of setup uncertainty unless a corner is named, on the sign-off runs' extracted parasitics. Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, also with `--release` | `make signoff`, `runs/signoff_btag_engine_release.txt` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release`; no pin over the 0.75 ns slew limit | `make signoff`, `runs/signoff_btag_top.txt`, `runs/signoff_btag_top_release.txt` |
-| Setup, flat across both levels | slack >= 0 | +0.413 ns in func, +8.738 ns in shift | `make check-flat-timing` |
-| Hold, flat, ss and ff | slack >= 0 | +0.359 ns at ss (+0.383 ns in shift), +0.051 ns at ff, in both modes | `make check-flat-timing` |
-| Clock insertion through both levels | at most 6.0 ns | 5.686 ns at ss, 3.177 ns at tt, 2.110 ns at ff (late, derated) | `make check-flat-timing` |
-| Clock skew through both levels | at most 0.7 ns | 0.486 ns at ss, 0.268 ns at tt, 0.183 ns at ff | `make check-flat-timing` |
-| Engine alone, setup and hold | slack >= 0 | +1.116 ns, +0.057 ns at ff | engine sign-off |
-| Port budgets, all four placements | project's budgets (40%, ring outputs 50%, result held 0.1 ns) | all 36 rows hold; `ring_out` of `u_engine_3` uses 41.941 of 50 ns, the result bus's hold side at ff keeps 0.084 ns or more | `make check-bus-plan` |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in both `make signoff` runs and with `--release` | `make signoff`, `runs/signoff_btag_engine.txt`, `runs/signoff_btag_engine_release.txt` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release`, after its figures were recorded (the first run failed `record` alone); antenna checked at the engine's pins, no note | `make signoff`, `runs/signoff_btag_top.txt`, `runs/signoff_btag_top_release.txt` |
+| Setup, flat across both levels | slack >= 0 | +0.541 ns in func, +8.834 ns in shift | `make check-flat-timing` |
+| Hold, flat, ss and ff | slack >= 0 | +0.303 ns at ss, +0.055 ns at ff, in both modes | `make check-flat-timing` |
+| Clock insertion through both levels | at most 6.0 ns | `clk` 5.808 ns at ss, 3.237 ns at tt, 2.142 ns at ff; `ring_clk` 3.027, 1.701 and 1.131 ns (late, derated) | `make check-flat-timing` |
+| Clock skew through both levels | at most 0.7 ns | `clk` 0.532 ns at ss, 0.286 ns at tt, 0.191 ns at ff; `ring_clk` 0.121, 0.075 and 0.046 ns | `make check-flat-timing` |
+| Engine alone, setup and hold | slack >= 0 | +1.116 ns, +0.057 ns at ff (sign-off and flat timing alike) | engine sign-off, `make check-flat-timing-engine` |
+| Port budgets, all four placements | project's budgets (40%, ring outputs 50%, result held 0.1 ns) | all 36 rows hold; `ring_out` of `u_engine_3` uses 42.003 of 50 ns, the result bus's hold side at ff keeps 0.065 ns or more | `make check-bus-plan` |
 | Broadcast latency | equal for all engines, at most 5 | 2 cycles for each engine, final netlists | `make check-broadcast-latency` |
-| Static IR drop through both levels | 3% per rail (top 2%, engine 1%) | VPWR 0.030%, VGND 0.023% under the worst engine; top alone 0.065% and 0.185% | `make check-ir` |
-| Power on the workload | | top 115.4 mW with 4 mW for each SRAM, engine 6.2 mW | sign-off `power` |
+| Static IR drop through both levels | 3% per rail (top 2%, engine 1%) | VPWR 0.030%, VGND 0.023% under the worst engine; top alone 0.065% and 0.180% | `make check-ir` |
+| Power on the workload | | top 115.3 mW with 4 mW for each SRAM, engine 6.2 mW | sign-off `power` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 | Die area | engine at most 290,000 um2, top at most 6,040,000 um2 | 289,952 um2 and 6,038,400 um2 | sign-off `goals` |
 | Engine utilization | 50% placed, within one point | 49.4% placed, 53.7% final | `make check-floorplan-btag_engine` |
 | Top utilization over its own core | 46% placed, within one point | 46.1% placed, 47.8% final | `make check-floorplan-btag_top` |
+| Densest 50 um square, placed | at most 80% (project's limit) | top 76.2%, engine 67.7%; final layouts 93.9% and 97.2% (reported) | `make check-floorplan-*` |
 | Channels between engines | at most 25 um, plain | 20 um, no cell inside | `make check-floorplan-btag_top` |
 | Scan shift through every chain | all bits | 8 top chains of 1,715 registers and one of 728, 3 engine chains, all 200 bits on each | `make check-scan` |
 | Sustained throughput | 1 track a cycle | 1.000000 | bench run `test=workload` |
@@ -49,7 +50,7 @@ Figures come from the release build: `make -j2 signoff` (`THREADS=8`) from an em
 
 ## Building and testing
 
-The project needs the tools of the `chip` machine image: Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, the sky130A kit in `$PDK_ROOT` with its SRAM macros, and the sign-off command `signoff`, which is the project's sign-off and judges every level. Make `build/` a link to a folder outside the checkout if you want results to survive a new checkout; every stage reruns when the content of its inputs changes. The thread count is part of each stage's inputs, because the placer and router give other results at other counts; the recorded runs use the default of 8.
+The project needs the tools of the `chip` machine image: Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, the sky130A kit in `$PDK_ROOT` with its SRAM macros, and the sign-off command `signoff`, which is the project's sign-off and judges every level. Make `build/` a link to a folder outside the checkout if you want results to survive a new checkout; every stage reruns when the content of its inputs changes, and each content stamp lists its inputs and their hashes beside it (`.inputs`, and `.inputs.before` for the list it replaced). A stamp whose inputs change and change back keeps its old hash but a new date, and its stage then reruns once. The thread count is part of each stage's inputs, because the placer and router give other results at other counts; the recorded runs use the default of 8.
 
 The test command, which `.ci/run` calls, is
 
@@ -62,15 +63,15 @@ It runs the lock, design, bench, coverage and mutant checks of the top, synthesi
 | `make engine`, `make top` | Each level from synthesis to GDS, checkpoints in `build/LEVEL/` |
 | `make placed` | Both levels through placement |
 | `make signoff` | Both levels to GDS, `signoff run` on each, then the project's checks on the final layouts and their fault cases; the last run's lines are in `runs/make_signoff.txt` |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF at each corner, netlist and SDC of each mode, for both levels, in `build/handoff/` |
+| `make handoff` | GDS, abstract LEF with antenna figures, Liberty and SPEF at each corner, netlist and SDC of each mode, for both levels, in `build/handoff/`; it first proves every final stage up to date and stops, with make's account in `build/handoff/make.log`, rather than rebuild one |
 | `make checks`, `make check-faults` | Four-state reset, broadcast latency and scan shift, and the same on broken inputs |
-| `make check-flat-timing` | Setup, hold, insertion and skew across both levels, one session a mode and corner |
+| `make check-flat-timing`, `make check-flat-timing-engine` | Setup, hold, and the insertion and skew of both clocks across both levels, or in the engine alone, one session a mode and corner |
 | `make check-ir` | Static drop of each rail through both levels |
 | `make check-bus-plan` | Bus report, flat slack and the engine's port budgets in all four placements |
 | `python3 model/test_model.py` | The reference model's own checks |
 | `python3 tests/gen_cases.py` | Regenerates the bench's cases from the model |
 
-The project's own checks stand beside `signoff` for what it does not measure: flat timing, insertion and skew across the levels (`scripts/flat_timing/`), the drop through both levels (`scripts/ir_drop/`), utilization and channels (`scripts/check_floorplan.tcl`), broadcast latency, scan shift and the four-state reset (`scripts/`), and the bus plan (`scripts/bus_plan/`). Each has a fault target that must fail, except the bus plan, which was seen to fail on the first full pass's ring output budget (41.86 of 40 ns). The constraints set no slew limit on clock paths, so there is no clock-slew check of the project's own; sign-off holds the clock pins to 150 ps at the typical corner.
+The project's own checks stand beside `signoff` for what it does not measure: flat timing, insertion and skew across the levels (`scripts/flat_timing/`), the drop through both levels (`scripts/ir_drop/`), utilization, channels and the densest 50 um squares (`scripts/check_floorplan.tcl`), the antenna figures of the abstract LEF (`flow/common/antenna_lef.tcl`), broadcast latency, scan shift and the four-state reset (`scripts/`), and the bus plan (`scripts/bus_plan/`). Each has a fault target that must fail (the flat check two, one for each clock), except the bus plan, which was seen to fail on the first full pass's ring output budget (41.86 of 40 ns). The constraints set no slew limit on clock paths, so there is no clock-slew check of the project's own; sign-off holds the clock pins to 150 ps at the typical corner.
 
 ## RTL freeze
 
@@ -78,13 +79,34 @@ The RTL is frozen at commit db50580. From here on an RTL change needs a reason f
 
 ## Status
 
-Closed: the specification, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, scan at both levels with the top's chains through the engines, both levels routed to GDS with their clock trees, sign-off of both levels (also with `--release`), timing across both levels in both modes at every corner, the clock insertion and skew limits, the drop, the floorplan targets, the bus plan and the project's checks with their fault cases. `signoff/pending` is empty. The closure work and its builds are in `runs/closure.rst`.
+Closed: the specification, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, scan at both levels with the top's chains through the engines, both levels routed to GDS with their clock trees, sign-off of both levels, timing across both levels in both modes at every corner, the clock insertion and skew limits for both clocks, the engine alone in flat timing, antenna figures at the engine's pins, the drop, the floorplan and density targets, the bus plan, a hand-off that reuses the signed-off build, and the project's checks with their fault cases. `signoff/pending` is empty. The closure work and its builds are in the closure record (`runs/closure.rst`).
 
-Weaknesses that stay listed: the ring clock's skew inside the top is 1.013 ns at ss (no limit applies to it; hold is met), the repair's slew rounds move cells in the logic between the SRAM rows, which is packed to 80 to 92%, and the post-route clock balance repeats two procedures of the tree stage (`runs/closure.rst`).
+Weaknesses that stay listed:
+
+- The release 1.2 build's `make signoff` from an empty folder failed the top's `record` check on the exception coverage that the release changed (the antenna diodes on the reset nets, 31 more endpoints for each of the two exceptions on the reset ports in the functional mode). The top signs off on that build after the figure was recorded, and no `make signoff` from an empty folder was run at the recording commit or later; their flow inputs equal those of the release build's commit.
+- The post-route repair's second round still finds one logic net over 90% of the slew limit (0.691 ns), and one clock group net reads 0.74998 ns against the 0.75 ns limit on the flow's extraction. The input band stays packed to 87 to 92% on the final layout; the tree stage's delay cells were spread, and placement was not changed.
+- The core clock's insertion rose from 5.686 to 5.808 ns and its skew from 0.486 to 0.532 ns at ss; the share of the spread delay cells was not timed apart.
+- The engine's final layout packs 97.2% in one square of its south edge; the engine was not placed again.
+- The engine's clock tree walk (`flow/common/clock_tree.tcl`) stays apart from the top's (`flow/btag_top/clock_util.tcl`).
+- The rebuild that `make handoff` used to run is make's own decision, which its debug output does not explain: it gives the only prerequisite as older (closure record, Third pass). The hand-off now proves the final stages up to date and holds them, instead of removing that cause.
+
+## Releases
+
+| Release | Tag | Commit | Engine | Top | Changed |
+|---|---|---|---|---|---|
+| 1.0 | `v1.0` | 5190818 | SIGNOFF PASS | SIGNOFF FAIL (electrical) | First release build; post-route clock balance on extracted wires |
+| 1.1 | `v1.1` | 076f1ac | SIGNOFF PASS | SIGNOFF PASS | Post-route repair in four rounds on fresh extractions; the result bus held 0.1 ns past the engine's mean clock |
+| 1.2 | `v1.2` | 6b2c8e5 | SIGNOFF PASS | SIGNOFF PASS (after recording) | Ring clock balanced as one tree and held to the clock targets; antenna figures in the engine's LEF; hand-off that reuses the signed-off build; density report; engine alone in flat timing |
+
+The tags of releases 1.0 and 1.1 mark the commits that hold their records; their builds ran from the commits that the closure record names, whose flow inputs are the same. The tag of release 1.2 marks the commit at which its build was signed off, and its records follow in the next commit.
+
+## Release 1.2
+
+Release 1.2 is tagged `v1.2`. Its figures are the table above, from the release 1.2 build: `make -j2 signoff` from an empty build folder in a clean checkout of commit 73b665d, which took no commit while it ran. The engine signed off, and every project check passed, the ring clock among them. The top failed only `record`: the reset ports' exceptions cover 6,020 endpoints instead of 5,960, because the top's antenna repair now puts diodes on the reset nets to the engines. `signoff run --record` on the same layout recorded the figure (commit 6faa6ab), and `make signoff` then ran again in that checkout at commit 6b2c8e5, with no flow stage run: SIGNOFF PASS at both levels (29 and 31 checks), and every project check passed again. `make handoff` after it ran no flow stage. `signoff run --release` passes on both levels (`runs/signoff_btag_engine_release.txt`, `runs/signoff_btag_top_release.txt`). The lines of both `make signoff` runs are in `runs/make_signoff.txt`, and the causes, trials and before-and-after figures in the closure record (Third pass).
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. Its figures are the table above, from the release build, whose `make signoff` lines are in `runs/make_signoff.txt`. `signoff run --release` passes on both levels (`runs/signoff_btag_engine_release.txt`, `runs/signoff_btag_top_release.txt`); those runs read the third-round build's layout, which the release build's fourth round left unchanged (`runs/closure.rst`, Builds of the second pass).
+Release 1.1 is tagged `v1.1`. Its build ran `make -j2 signoff` from an empty build folder in a clean checkout of commit 02614b9 and gave SIGNOFF PASS at both levels (`runs/closure.rst`, Builds of the second pass). Its ring clock's skew was 1.013 ns at ss, which no check judged then.
 
 ## Release 1.0
 
