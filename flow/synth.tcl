@@ -3,6 +3,13 @@ yosys -import
 
 set level $::env(LEVEL)
 set build build/$level
+set rtl_dir rtl
+
+# A changed copy of the RTL, for a metal-only change, is built beside the base
+if {[info exists ::env(SYNTH_BUILD)]} {
+    set build $::env(SYNTH_BUILD)
+    set rtl_dir $::env(SYNTH_RTL_DIR)
+}
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set srams {
     sky130_sram_2kbyte_1rw1r_32x512_8
@@ -24,10 +31,10 @@ if {$level eq "btag_top"} {
 # ports alone, so its instances carry no parameters.
 set rtl_files $::env(RTL_FILES)
 if {$level eq "btag_top"} {
-    read_verilog -lib -I rtl rtl/btag_engine.v
-    set rtl_files [lsearch -all -inline -not -exact $rtl_files rtl/btag_engine.v]
+    read_verilog -lib -I $rtl_dir $rtl_dir/btag_engine.v
+    set rtl_files [lsearch -all -inline -not -exact $rtl_files $rtl_dir/btag_engine.v]
 }
-read_slang -I rtl --top $level --keep-hierarchy {*}$rtl_files
+read_slang -I $rtl_dir --top $level --keep-hierarchy {*}$rtl_files
 hierarchy -check -top $level
 
 # Map operators to fast structures

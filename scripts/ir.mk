@@ -18,18 +18,18 @@ IR_RUN = ENGINE_SIGNOFF=$(IR_ENGINE_SIGNOFF) TOP_SIGNOFF=$(IR_TOP_SIGNOFF) \
 # Each level against its share, and the sum under the worst engine against the limit
 check-ir: $(IR_ENGINE_DB) $(IR_TOP_DB)
 	@echo "[check] static drop of both levels"
-	@$(IR_RUN) build/checks/ir_drop
+	@$(IR_RUN) $(CHECKS)/ir_drop
 
 # The check must fail on an engine whose grid keeps only its westmost strap
 # of each net, so that its rails are fed from the west end alone
 check-ir-fault: $(IR_ENGINE_DB) $(IR_TOP_DB)
 	@echo "[check] static drop with the engine grid stripped, expected to fail"
-	@rm -rf build/checks/ir_drop_fault
-	@mkdir -p build/checks/ir_drop_fault
-	@if $(IR_RUN) build/checks/ir_drop_fault strip > build/checks/ir_drop_fault/check.log 2>&1; then \
-		cat build/checks/ir_drop_fault/check.log; \
+	@rm -rf $(CHECKS)/ir_drop_fault
+	@mkdir -p $(CHECKS)/ir_drop_fault
+	@if $(IR_RUN) $(CHECKS)/ir_drop_fault strip > $(CHECKS)/ir_drop_fault/check.log 2>&1; then \
+		cat $(CHECKS)/ir_drop_fault/check.log; \
 		echo "check-ir-fault: the check passed a stripped engine grid"; exit 1; fi
-	@grep -E '^ir btag_engine: V[A-Z]+ (stripped|worst_mv)' build/checks/ir_drop_fault/check.log
-	@grep '^ir drop: btag_engine V[A-Z]* .* is over its share' build/checks/ir_drop_fault/check.log
-	@tail -n 1 build/checks/ir_drop_fault/check.log | grep -qx 'ir drop: FAIL'
+	@grep -E '^ir btag_engine: V[A-Z]+ (stripped|worst_mv)' $(CHECKS)/ir_drop_fault/check.log
+	@grep '^ir drop: btag_engine V[A-Z]* .* is over its share' $(CHECKS)/ir_drop_fault/check.log
+	@tail -n 1 $(CHECKS)/ir_drop_fault/check.log | grep -qx 'ir drop: FAIL'
 	@echo "check-ir-fault: the engine's share failed as expected"

@@ -15,13 +15,6 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # Keep tie cells apart from their neighbours, to avoid the npc.2 rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Buffer the ports
-# Every port that switches gets a buffer of its own next to its pin, so that
-# the engine's pins see the same cell whatever the logic behind them is.
-# Ports under case analysis, the shift enable and test mode, are left out.
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-detailed_placement
-
 # Ring clock tree
 # The ring node's registers sit together, so the stock builder serves.
 clock_tree_synthesis \

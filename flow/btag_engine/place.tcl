@@ -6,6 +6,15 @@ source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 
+# Buffer the ports
+# Every port that switches gets a buffer of its own next to its pin, so that
+# the engine's pins see the same cell whatever the logic behind them is. The
+# buffers go in ahead of global placement, so that the placer spreads the
+# logic around them along the pin row. Inserted after the tree, they packed
+# the south edge to 97% with the tree's delay cells and hold buffers. Ports
+# under case analysis, the shift enable and test mode, are left out.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
 # Free the shift enable
 # The flow times shift paths at the functional clock too, so repair also
 # sees the shift data and enable.
@@ -29,6 +38,9 @@ stitch_scan_chains {
     clk      {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
     ring_clk {{scan_in[2] scan_out[2]}}
 }
+
+# Spare cells for metal-only changes
+source flow/common/spares.tcl
 
 # Check constraints and supplies on the stitched netlist
 global_connect

@@ -95,6 +95,9 @@ foreach master {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x102
 }
 puts "place: $sram_buffers SRAM inputs buffered beside their pins"
 
+# Spare cells for metal-only changes
+source flow/common/spares.tcl
+
 # Check constraints, supplies and macros on the stitched netlist
 global_connect
 check_constraints $build/reports/3_place_constraints.rpt

@@ -99,10 +99,65 @@ proc sinks_below {inst} {
     return $sinks
 }
 
+# Cell area in each 25 um square of the core, keyed by column and row
+proc square_fill {} {
+    set block [ord::get_db_block]
+    set fill [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set key [expr {int([ord::dbu_to_microns [$box xMin]] / 25)}],[expr {int([ord::dbu_to_microns [$box yMin]] / 25)}]
+        dict incr fill $key [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    return $fill
+}
+
+# Centre of the least filled 25 um square at or beside a point
+# Each step aside counts as a quarter of a square's area, so that a cell
+# moves only to a clearly emptier square. fill is updated with the cell.
+proc least_filled_spot {fill_name x y area} {
+    upvar $fill_name fill
+    set core [[ord::get_db_block] getCoreArea]
+    set square [expr {[ord::microns_to_dbu 25.0] ** 2}]
+    set best {}
+    set best_used 1e30
+    for {set dx -1} {$dx <= 1} {incr dx} {
+        for {set dy -1} {$dy <= 1} {incr dy} {
+            set column [expr {int($x / 25) + $dx}]
+            set row [expr {int($y / 25) + $dy}]
+            set cx [expr {$column * 25 + 12.5}]
+            set cy [expr {$row * 25 + 12.5}]
+            if {$cx < [ord::dbu_to_microns [$core xMin]] || $cx > [ord::dbu_to_microns [$core xMax]]
+                || $cy < [ord::dbu_to_microns [$core yMin]] || $cy > [ord::dbu_to_microns [$core yMax]]} {
+                continue
+            }
+            set used [expr {[dict exists $fill $column,$row] ? [dict get $fill $column,$row] : 0}]
+            set used [expr {$used + 0.25 * $square * (abs($dx) + abs($dy))}]
+            if {$used < $best_used} {
+                set best_used $used
+                set best [list $cx $cy $column,$row]
+            }
+        }
+    }
+    if {![llength $best]} {
+        return [list $x $y]
+    }
+    lassign $best cx cy key
+    dict incr fill $key $area
+    return [list $cx $cy]
+}
+
 # Delay the early branches of the tree until their mean arrivals lie within
 # tolerance of the latest
-# branches: the input pins of the branches' first cells.
+# branches: the input pins of the branches' first cells. Each delay cell
+# goes to the least filled square at or beside its branch pin, since stacked
+# on the pins they packed the engine's pin row to 97%.
 proc balance_branches {branches cell tolerance} {
+    set master [[ord::get_db] findMaster $cell]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
     for {set round 0} {$round < 6} {incr round} {
         estimate_parasitics -placement
         set means {}
@@ -115,11 +170,12 @@ proc balance_branches {branches cell tolerance} {
             lappend means [expr {$sum / [llength $sinks]}]
         }
         set latest [tcl::mathfunc::max {*}$means]
+        set fill [square_fill]
         set added 0
         foreach branch $branches mean $means {
             if {$latest - $mean > $tolerance} {
                 insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $branch]] \
-                    -load_pins [list $branch] -location [pin_location $branch] \
+                    -load_pins [list $branch] -location [least_filled_spot fill {*}[pin_location $branch] $area] \
                     -buffer_name clkdelay -net_name clkdelay_net
                 incr added
             }

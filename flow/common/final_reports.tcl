@@ -1,6 +1,6 @@
 # Final reports
 
-set build_dir build/$::env(LEVEL)
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$::env(LEVEL)"}]
 set reports $build_dir/reports
 set load_from $build_dir/6_final.odb
 
