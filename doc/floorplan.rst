@@ -153,6 +153,38 @@ Each entry is the densest square and the count of squares above 80%. The densest
 
 The relief is small, and the aim of a second repair round with no net over 90% of the slew limit was missed. That round found 3 nets at or over 0.675 ns, against 13 on the release 1.1 build: one logic net at 0.691 ns, which it sized, and two clock nets below the limit, which it leaves to the balanced tree. Rounds 3 and 4 found only those two clock nets and changed nothing (Closure of both levels, Third pass).
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change of function can be made in the metal layers alone. ``flow/common/spares.tcl`` places them in the placement stage, after global placement and the scan stitch and ahead of the repair, so they count in the placed utilization like any other cell.
+
+A cluster holds 15 cells, from which any small two-level function of up to four inputs and one register can be built:
+
+===================  =====  =============================================
+Cell                 Count  Use
+===================  =====  =============================================
+inv_2                2      Inversion of an input or an output
+buf_2                1      Drive of a long branch
+nand2_2, nor2_2      2, 2   Two-input terms
+a21oi_2, o21ai_2     2, 3   And-or and or-and terms with their inversion
+mux2_2               1      Selection
+xor2_2               1      Comparison and parity
+dfrtp_1              1      A register with asynchronous reset
+===================  =====  =============================================
+
+Each level gets about 1% of its own placed cells as spares: the number of clusters is that share of the cells placed at that point, divided by 15 and rounded. The clusters are shared out over squares of 100 um by the number of cells that each square holds, with largest remainders, so a square with twice the logic gets twice the spares. A square with several clusters is cut into strips of equal cell count along x, and each cluster goes to the logic cell nearest its strip's centroid, so it lands among placed logic and not in a macro's keep-out or a channel. Detailed placement then legalizes the cluster around that point. Nothing places a cluster by typed coordinates, and a change takes whichever spares lie nearest to its logic.
+
+Two tie cells serve each cluster. The gates' inputs and the register's data are tied low, the register's reset is tied high, and every output is left open. The gates, the tie cells and the tie nets are ``dont_touch``, so repair neither sizes nor removes them. The register is left free, because its clock pin is on the core clock and the tree builder must connect it to a leaf. A change can then use the register with no change to the tree. The cost is the clock power of its leaf. The cells are named ``spare_NN_KIND_I`` and the ties ``spare_NN_tie_a`` and ``_b``, and ``build/LEVEL/reports/spares.txt`` lists each cluster's place and the cell count of its square.
+
+==========  ============================  ========  ===========  =================
+Level       Cells placed at that point    Clusters  Spare cells  Share
+==========  ============================  ========  ===========  =================
+btag_engine 15,533                        10        150          0.97%
+btag_top    TOP_CELLS                     TOP_CLUSTERS  TOP_SPARES   TOP_SHARE
+==========  ============================  ========  ===========  =================
+
+The figures are from the release 1.3 build. The scan chains leave the spare registers out, and the project's scan check does too. The engine's spares sit in its west half, where the sorted lists and the cone tests are densest; the top's follow the input band, the table row's gaps and the spine.
+
 Clock trees
 -----------
 

@@ -179,7 +179,9 @@ An invalid slot reports ``N = 0``, ``L = 0`` and ``D = 0``. Then the lists are c
 Evaluation and decision
 -----------------------
 
-Cone *i* of the event, in engine *e* = *i* mod 4 and slot *j* = *i* div 4, is tagged when ``N >= 1`` and ``L >= L_CUT[N - 1]``. A cone with ``N = 0`` is never tagged. ``displaced_max`` is the largest ``D`` over all slots of all engines. The jet probability of a cone falls monotonically with ``L`` for each ``N``, so ``L_CUT[N - 1]`` is the summed log-probability at which the probability reaches the cut.
+Cone *i* of the event, in engine *e* = *i* mod 4 and slot *j* = *i* div 4, is tagged when ``N >= 2`` and ``L >= L_CUT[N - 1]``. A cone with ``N`` of 0 or 1 is never tagged, because a single track's jet probability is that track's own probability, and one mismeasured track could then tag a light-quark jet. ``L_CUT[0]`` is written and read as every other entry, but no tag depends on it. ``displaced_max`` is the largest ``D`` over all slots of all engines. The jet probability of a cone falls monotonically with ``L`` for each ``N``, so ``L_CUT[N - 1]`` is the summed log-probability at which the probability reaches the cut.
+
+The base layout of release 1.3, before its metal-only change, tags with ``N >= 1`` and ``L >= L_CUT[N - 1]``, as releases 1.0 to 1.2 do. The change is released with the top's layout (Integration notes, Changes since release 1.2).
 
 The decision word of an event is on ``dec_data`` with ``dec_valid`` high at edge ``E + 13``, where ``E`` is the edge at which the event's last entry left the buffer. Decisions come in event order, one for every event, including empty and replayed events. The latency does not depend on the data.
 
@@ -279,7 +281,7 @@ Address          Name        Default  Fields
 0x0001           BEAM_SPOT   0        Bits 11:0 x, bits 27:16 y, signed, 1 um per count
 0x0002           TRACK_CUTS  0        Bits 3:0 quality_min
 0x0003           CONE_CUTS   0        Bits 7:0 et_min
-0x0010 - 0x001F  L_CUT       0xFFFF   Bits 15:0, threshold on ``L`` for ``N`` = address - 0x000F
+0x0010 - 0x001F  L_CUT       0xFFFF   Bits 15:0, threshold on ``L`` for ``N`` = address - 0x000F; 0x0010 tags nothing
 0x1000 - 0x13FF  RESOLUTION  SRAM     Bits 15:0 inverse resolution ``r``, at address ``{pt[7:3], eta[11:7]}``
 0x2000 - 0x20FF  LOGPROB     SRAM     Bits 11:0 ``lp_pos``, bits 27:16 ``lp_neg``
 ===============  ==========  =======  =======================================================================

@@ -12,13 +12,24 @@ set block [ord::get_db_block]
 # Patch of each slot
 # The register that holds a slot's evaluated tag takes its present input
 # ANDed with N >= 2, which is any of the count's upper four bits, because
-# N >= 2 implies the old N >= 1. Two or-and-inverts and a nand2 build it:
-#   upper = !((count[4] | count[3]) & tag_in)
-#   lower = !((count[2] | count[1]) & tag_in)
-#   tag   = !(upper & lower) = tag_in & (count[4] | count[3] | count[2] | count[1])
+# N >= 2 implies the old N >= 1. Synthesis of the changed RTL gives the
+# function as tag_in & (count[4] | count[3] | count[2] | count[1]). Each slot
+# builds it from one spare cluster, in one of two forms:
+#   or_and:   upper = o21ai(count[4], count[3], tag_in)
+#             lower = o21ai(count[2], count[1], tag_in)
+#             tag   = nand2(upper, lower)
+#   nor_aoi:  upper = nor2(count[4], count[3])
+#             lower = nor2(count[2], count[1])
+#             tag_n = inv(tag_in)
+#             tag   = a21oi(upper, lower, tag_n)
+# A cluster holds one of each form, so two slots can share it.
 # The count bits come from the slice input register, result[21 * slot + 16 +: 5].
 set slices {0 1 2 3}
 set slots {0 1 2}
+set forms {
+    or_and  {o21ai 2 nand2 1}
+    nor_aoi {nor2 2 inv 1 a21oi 1}
+}
 
 # Find a register by its RTL name
 proc register {name} {
@@ -42,33 +53,57 @@ proc centre {inst} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Spares by kind, with their places
-set free [dict create o21ai {} nand2 {}]
+# Free spares of each cluster by kind, and each cluster's centre
+set free [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_[0-9]+_(o21ai|nand2)_[0-9]+$} [$inst getName] -> kind]} {
-        dict lappend free $kind $inst
+    if {[regexp {^(spare_[0-9]+)_(o21ai|nand2|nor2|inv|a21oi)_[0-9]+$} [$inst getName] -> cluster kind]} {
+        dict lappend free $cluster $kind $inst
+        dict lappend places $cluster [centre $inst]
     }
 }
-puts "eco: [llength [dict get $free o21ai]] spare o21ai and [llength [dict get $free nand2]] spare nand2"
+set centres [dict create]
+dict for {cluster points} $places {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    dict set centres $cluster [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+puts "eco: [dict size $centres] spare clusters"
 
-# Take the free spare of a kind nearest to a point
-proc nearest_spare {kind x y} {
-    global free
-    set best ""
-    set best_distance 1e30
-    foreach inst [dict get $free $kind] {
-        lassign [centre $inst] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+# Take a form from the nearest cluster that still holds one
+# Returns the form's name and its cells in the order of the form's list.
+proc take_form {x y} {
+    global free centres forms
+    set order {}
+    dict for {cluster point} $centres {
+        lappend order [list $cluster [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]]
+    }
+    foreach item [lsort -real -index 1 $order] {
+        set cluster [lindex $item 0]
+        foreach {form needs} $forms {
+            set cells {}
+            set left [dict get $free $cluster]
+            foreach {kind count} $needs {
+                for {set copy 0} {$copy < $count} {incr copy} {
+                    set index [lsearch -exact $left $kind]
+                    if {$index < 0} {
+                        break
+                    }
+                    lappend cells [lindex $left [expr {$index + 1}]]
+                    set left [lreplace $left $index [expr {$index + 1}]]
+                }
+            }
+            if {[llength $cells] == [llength [concat {*}[lmap {kind count} $needs {lrepeat $count $kind}]]]} {
+                dict set free $cluster $left
+                return [list $form $cells]
+            }
         }
     }
-    if {$best eq ""} {
-        error "eco: no spare $kind left"
-    }
-    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-    return $best
+    error "eco: no spare cluster left"
 }
 
 # Move an instance's pin to a net, freeing it from its tie cell
@@ -88,7 +123,7 @@ proc rewire {inst pin net} {
 }
 
 set patch [open $reports/eco_cells.txt w]
-puts $patch "slice slot tag_register cell spare distance_um"
+puts $patch "slice slot tag_register form cell spare distance_um"
 foreach slice $slices {
     foreach slot $slots {
         set tag [register "u_slice_${slice}.evaluated\[$slot\]"]
@@ -99,12 +134,8 @@ foreach slice $slices {
             lappend counts [[$count findITerm Q] getNet]
         }
         lassign [centre $tag] x y
-
-        # Take the nearest spares and free them
-        set upper [nearest_spare o21ai $x $y]
-        set lower [nearest_spare o21ai $x $y]
-        set joint [nearest_spare nand2 $x $y]
-        foreach inst [list $upper $lower $joint] {
+        lassign [take_form $x $y] form cells
+        foreach inst $cells {
             $inst setDoNotTouch 0
         }
 
@@ -113,24 +144,42 @@ foreach slice $slices {
         set upper_net [odb::dbNet_create $block ${prefix}_upper]
         set lower_net [odb::dbNet_create $block ${prefix}_lower]
         set tag_net [odb::dbNet_create $block ${prefix}_tag]
-        rewire $upper A1 [lindex $counts 0]
-        rewire $upper A2 [lindex $counts 1]
-        rewire $upper B1 $tag_in
-        rewire $upper Y $upper_net
-        rewire $lower A1 [lindex $counts 2]
-        rewire $lower A2 [lindex $counts 3]
-        rewire $lower B1 $tag_in
-        rewire $lower Y $lower_net
-        rewire $joint A $upper_net
-        rewire $joint B $lower_net
-        rewire $joint Y $tag_net
+        if {$form eq "or_and"} {
+            lassign $cells upper lower joint
+            rewire $upper A1 [lindex $counts 0]
+            rewire $upper A2 [lindex $counts 1]
+            rewire $upper B1 $tag_in
+            rewire $upper Y $upper_net
+            rewire $lower A1 [lindex $counts 2]
+            rewire $lower A2 [lindex $counts 3]
+            rewire $lower B1 $tag_in
+            rewire $lower Y $lower_net
+            rewire $joint A $upper_net
+            rewire $joint B $lower_net
+            rewire $joint Y $tag_net
+        } else {
+            lassign $cells upper lower invert joint
+            set tag_in_net [odb::dbNet_create $block ${prefix}_tag_in_n]
+            rewire $upper A [lindex $counts 0]
+            rewire $upper B [lindex $counts 1]
+            rewire $upper Y $upper_net
+            rewire $lower A [lindex $counts 2]
+            rewire $lower B [lindex $counts 3]
+            rewire $lower Y $lower_net
+            rewire $invert A $tag_in
+            rewire $invert Y $tag_in_net
+            rewire $joint A1 $upper_net
+            rewire $joint A2 $lower_net
+            rewire $joint B1 $tag_in_net
+            rewire $joint Y $tag_net
+        }
         rewire $tag D $tag_net
 
         # Hold the used spares again
-        foreach inst [list $upper $lower $joint] {
+        foreach inst $cells {
             $inst setDoNotTouch 1
             lassign [centre $inst] spare_x spare_y
-            puts $patch [format "%d %d %s %s %s %.1f" $slice $slot [$tag getName] [[$inst getMaster] getName] [$inst getName] \
+            puts $patch [format "%d %d %s %s %s %s %.1f" $slice $slot [$tag getName] $form [[$inst getMaster] getName] [$inst getName] \
                 [expr {abs($spare_x - $x) + abs($spare_y - $y)}]]
         }
     }
@@ -140,15 +189,47 @@ close $patch
 # Free the changed nets' wires
 # Metal fill on met1 to met3 goes too, and is drawn again around the new
 # wires. Fill on met4 and met5, like their wires, stays as it is.
+# A net whose old wiring used a held layer loses it here, which the frozen
+# check of the held layers then shows. Such nets are listed.
+set held_layers {via3 met4 via4 met5}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 set nets {}
+set on_held {}
 foreach name [lsort [dict keys $changed_nets]] {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+        set walk [odb::dbWirePathItr]
+        $walk begin $wire
+        set layers {}
+        while {[$walk getNextPath $path]} {
+            while {[$walk getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    dict set layers [[$via getTopLayer] getName] 1
+                    dict set layers [[[$via getTopLayer] getLowerLayer] getName] 1
+                } else {
+                    dict set layers [[$shape getTechLayer] getName] 1
+                }
+            }
+        }
+        set held [lmap layer $held_layers {expr {[dict exists $layers $layer] ? $layer : [continue]}}]
+        if {[llength $held]} {
+            lappend on_held "$name ([join $held {, }])"
+        }
         odb::dbWire_destroy $wire
     }
     lappend nets $name
 }
+set file [open $reports/eco_held_layer_nets.txt w]
+puts $file [join $on_held "\n"]
+close $file
+puts "eco: [llength $on_held] changed nets had wiring on via3 to met5[expr {[llength $on_held] ? ": [join $on_held {; }]" : ""}]"
 set file [open $build_dir/changed_nets.txt w]
 puts $file [join $nets "\n"]
 close $file

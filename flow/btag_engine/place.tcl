@@ -6,14 +6,14 @@ source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 
-# Buffer the ports
+# Buffer the inputs
 # Every port that switches gets a buffer of its own next to its pin, so that
 # the engine's pins see the same cell whatever the logic behind them is. The
-# buffers go in ahead of global placement, so that the placer spreads the
-# logic around them along the pin row. Inserted after the tree, they packed
-# the south edge to 97% with the tree's delay cells and hold buffers. Ports
-# under case analysis, the shift enable and test mode, are left out.
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+# input buffers go in ahead of global placement, so that the placer spreads
+# the logic around them along the pin row. Inserted after the tree, they
+# packed the south edge to 97% with the tree's delay cells and hold buffers.
+# Ports under case analysis, the shift enable and test mode, are left out.
+buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # Free the shift enable
 # The flow times shift paths at the functional clock too, so repair also
@@ -38,6 +38,11 @@ stitch_scan_chains {
     clk      {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
     ring_clk {{scan_in[2] scan_out[2]}}
 }
+
+# Buffer the outputs
+# The scan outputs are tied until the chains are stitched, so the outputs
+# are buffered after the stitch.
+buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # Spare cells for metal-only changes
 source flow/common/spares.tcl

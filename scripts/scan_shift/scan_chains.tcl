@@ -358,7 +358,10 @@ foreach port [lsort -dictionary $ports] {
 
 # Every register must be a scan flop on one chain, and every latch a lockup
 # latch on one chain
+# Spare registers are left out: they hold no state of the design until a
+# change uses them, and the chains do not pass them.
 set registers 0
+set spares 0
 set latches 0
 set plain {}
 set off_chain {}
@@ -374,6 +377,10 @@ foreach inst [$block getInsts] {
     if {![is_register $master]} {
         continue
     }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     incr registers
     if {[$master findMTerm SCD] eq "NULL"} {
         lappend plain [$inst getName]
@@ -387,7 +394,7 @@ if {[llength $plain]} {
 if {[llength $off_chain]} {
     lappend faults "[llength $off_chain] scan flops or latches on no chain, such as [join [lrange $off_chain 0 2] {, }]"
 }
-puts "scan $level: $registers registers and $latches latches, [dict size $on_chain] on chains"
+puts "scan $level: $registers registers and $latches latches, [dict size $on_chain] on chains, $spares spare registers left out"
 set sync_faults [llength [lsearch -all $faults "*synchronizer's first stage"]]
 set clock_faults [llength [lsearch -all $faults "*mixes clocks*"]]
 puts "scan $level: $part_ends chain part ends, [expr {$sync_faults ? $sync_faults : "none"}] on a synchronizer's first stage"
