@@ -334,7 +334,7 @@ $(ECO)/1_synth.v: $(ECO)/1_synth.stamp
 $(ECO)/1_edit.stamp: eco/tag_rule.tcl $(ECO_BASE) $(FLOW_COMMON) $(CONSTRAINTS) $(SRAM_VIEWS) $(ENGINE_VIEWS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 $(ECO)/1_edit.def: $(ECO)/1_edit.stamp
-	$(call eco_run,LEVEL=btag_top CORNERS=ss_100C_1v60 openroad -no_init -exit eco/tag_rule.tcl,1_edit)
+	$(call eco_run,LEVEL=btag_top CORNERS=ss_100C_1v60 ECO_BASE=$(ECO_BASE) openroad -no_init -exit eco/tag_rule.tcl,1_edit)
 
 # Route the changed nets, and splice their wiring into the patched DEF
 $(ECO)/2_route.stamp: eco/route.tcl $(ECO)/1_edit.def $(SRAM_VIEWS) $(ENGINE_VIEWS) FORCE

@@ -62,12 +62,12 @@ In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 M
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final stage of the release build. It first checks that no final stage is out of date, and stops rather than rebuild one, so the views come from the databases that were signed off. The top's GDS holds the engines' and the SRAMs' layouts, so it is the assembled design. Each Liberty view and each SPEF is made in a session with its corner alone, because with several corners loaded every view takes the slow corner's clock to output. The SPEF files are extracted with the kit's OpenRCX rules and the cut resistances that sign-off uses: the maximum rules at the slow corner, the nominal at the typical and the minimum at the fast. The engine's pin order and port budgets are in the bus plan.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final stage of the release build. The top's views come from the top with its metal-only change (``build/btag_top_eco/``), which is the released top. It first checks that no final stage is out of date, the base's and the change's alike, and stops rather than rebuild one, so the views come from the databases that were signed off. The top's GDS holds the engines' and the SRAMs' layouts, so it is the assembled design. Each Liberty view and each SPEF is made in a session with its corner alone, because with several corners loaded every view takes the slow corner's clock to output. The SPEF files are extracted with the kit's OpenRCX rules and the cut resistances that sign-off uses: the maximum rules at the slow corner, the nominal at the typical and the minimum at the fast. The engine's pin order and port budgets are in the bus plan.
 
 =====================================  ===========  ============================  =====================================================================
 File                                   Level        Corner or mode                Made by
 =====================================  ===========  ============================  =====================================================================
-``btag_top.gds``                       btag_top     all                           ``finish.tcl`` (stage 6_final), engines and SRAMs merged
+``btag_top.gds``                       btag_top     all                           ``eco/finish.tcl`` on the change, engines and SRAMs merged
 ``btag_engine.gds``                    btag_engine  all                           ``finish.tcl`` (stage 6_final)
 ``LEVEL.lef``                          both         all                           ``abstract.tcl`` on 6_final, ``write_abstract_lef`` and antenna figures
 ``LEVEL_ss_100C_1v60.lib``             both         ss, 1.60 V, 100 C             ``abstract.tcl`` on 6_final with its SPEF, ``write_timing_model``

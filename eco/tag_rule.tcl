@@ -3,7 +3,7 @@
 set build_dir build/btag_top_eco
 set reports $build_dir/reports
 file mkdir $reports
-set load_from build/btag_top/6_final.odb
+set load_from $::env(ECO_BASE)
 set ::clock_tree_built 1
 source flow/common/load.tcl
 

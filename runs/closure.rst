@@ -286,3 +286,19 @@ Power (top, sign-off)                115.4 mW                        115.3 mW
 The ring clock now meets the clock targets at every corner, with 0.58 ns of skew to spare at ss. The core clock lost 0.12 ns of insertion and 0.05 ns of skew: the post-route balance set its target at 5.396 ns instead of 5.321 ns, and the buffer SRAMs' write clocks are again the latest sinks (5.808 ns, 0.19 ns under the limit). The tree stage's delay cells in their new squares are the one change on that tree; their share of the 0.12 ns was not timed apart.
 
 Not run or left open in this pass: a ``make signoff`` from an empty build folder at commit 6b2c8e5 or later, whose flow inputs equal those of 73b665d; the timing of the delay cells' new squares apart from the rest of the core clock's change; a placement change for the input band, which the tree stage packs; and the engine's own packing on its south edge (97.2% final), since the engine was not placed again.
+
+Fourth pass: spare cells and the two-track tag rule as a metal-only change
+--------------------------------------------------------------------------
+
+Release 1.3 puts spare cells into both levels, builds and signs off that base, and then makes one change of function, the two-track tag rule, as a metal-only change of the top on the base top's final database. The RTL of the base is that of commit db50580, and ``rtl/`` is now part of the specification's lock.
+
+Spare cells and the engine's packing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/spares.tcl`` places the clusters after global placement (Spare cells in the floorplan document). The first engine build with spares failed two ways, and both causes were in the new steps:
+
+* The spare registers took part in the tree stage's grouping of the ungated registers. Each one stands alone among logic, and the grouping halves the registers across the wider side until a group fits 12 registers within 60 um, so the outliers split their neighbours' groups: 93 ungated leaves instead of 52, 28 of them with one register, 125 delay cells instead of 86, and sign-off's power at 7.58 mW instead of 6.20 mW, 1.32 mW of it in the clock tree. The tree stages of both levels now build the leaves without the spares and then hang each spare register on the nearest ungated leaf.
+* The engine's ports were buffered ahead of global placement, to give the placer the port buffers that the tree stage used to insert on the pin row. The scan outputs are still tied at that point, so ``scan_out[1]`` and ``scan_out[2]`` got no buffer once the chains were stitched, and sign-off's electrical check failed on them. The outputs are now buffered right after the stitch, and the inputs ahead of global placement.
+
+The engine's south edge packed to 97.2% in the square at (102.8, 2.7) um on release 1.2. Its cause was the same as the top's input band in the third pass, the tree stage: in that square, from the placed database to the tree stage's, the port buffers (16 more), the hold buffers (16) and the branch delay cells (16, stacked on their pins) came in beside the tree's leaves. The port buffers now go in at placement, where the placer spreads the logic around them, and the engine's delay cells go to the least filled 25 um square beside their branch pin, as the top's do. The fix was judged on the placed database and after the tree (``make check-floorplan-btag_engine`` and the same script on ``4_cts.odb``).
+

@@ -8,4 +8,4 @@ if [ $# -ne 2 ] || [ ! -f "$2" ]; then
     exit 2
 fi
 echo "# $1"
-grep -E '^(SIGNOFF |\[check\]|\[flow\]|ok |FAIL |info (utilization|density +mean)|check_floorplan: |flat timing: (PASS|FAIL)$|btag_(engine|top) +V|both levels|ir drop: |bus plan: [0-9]|bus plan: (PASS|FAIL)|fourstate: (PASS|FAIL)|broadcast latency: [0-9]|broadcast latency: (PASS|FAIL|the)|scan shift: chain|scan btag_[a-z]*: (PASS|FAIL)|check-[a-z-]*: |handoff: |func +ss_100C_1v60 (ring_)?clk insertion +FAIL|exit )' "$2"
+grep -E '^(SIGNOFF |\[check\]|\[flow\]|\[eco\]|slice |[0-3] [0-2] (setup|hold) |ok |FAIL |info (utilization|density +mean)|check_floorplan: |flat timing: (PASS|FAIL)$|btag_(engine|top) +V|both levels|ir drop: |bus plan: [0-9]|bus plan: (PASS|FAIL)|fourstate: (PASS|FAIL)|broadcast latency: [0-9]|broadcast latency: (PASS|FAIL|the)|scan shift: chain|scan btag_[a-z]*: (PASS|FAIL)|check-[a-z-]*: |handoff: |func +ss_100C_1v60 (ring_)?clk insertion +FAIL|exit )' "$2"

@@ -63,7 +63,9 @@ foreach pin [get_pins -of_objects [get_nets clk] -filter "direction==input"] {
         lappend free $pin
     }
 }
+lassign [split_spares $free] free spares
 build_levels clk $free [concat $levels [list [list 1 1000 sky130_fd_sc_hd__clkbuf_8]]] clk_free
+hang_spares $spares clk_free_0_*
 
 # Group the branches under the root at the clock pin
 set branches [get_pins -of_objects [get_nets clk] -filter "direction==input"]

@@ -121,9 +121,11 @@ proc region_head {net region pins} {
         set leaf [buffer_groups $net [list $pin] 1 1 $leaf_cell ${net}_${region}_sram]
         lappend heads {*}[buffer_groups $net $leaf 1 1 sky130_fd_sc_hd__clkbuf_8 ${net}_${region}_sram_end]
     }
+    lassign [split_spares $free] free spares
     if {[llength $free]} {
         lappend heads {*}[build_levels $net $free [concat $levels [list [list 1 1000 sky130_fd_sc_hd__clkbuf_8]]] ${net}_${region}]
     }
+    hang_spares $spares ${net}_${region}_0_*
     dict set region_branches ${net}_$region $heads
     set span 500
     set step 0

@@ -80,6 +80,55 @@ proc build_levels {net loads levels prefix} {
     return $loads
 }
 
+# Split spare registers' clock pins from a list of loads
+# Returns the other loads and the spares' pins.
+proc split_spares {pins} {
+    set others {}
+    set spares {}
+    foreach pin $pins {
+        if {[string match "spare_*" [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend spares $pin
+        } else {
+            lappend others $pin
+        }
+    }
+    return [list $others $spares]
+}
+
+# Hang each spare register on the nearest leaf whose name matches a pattern
+# A spare register stands alone among the logic, so grouped with the
+# registers it split their leaves: the engine's ungated leaves went from 52
+# to 93, 28 of them with one register. The spares join built leaves instead.
+proc hang_spares {spares leaf_pattern} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match $leaf_pattern [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+    if {[llength $spares] && ![llength $leaves]} {
+        error "clock tree: no leaf named $leaf_pattern for the spare registers"
+    }
+    foreach pin $spares {
+        lassign [pin_location $pin] x y
+        set best ""
+        set best_distance 1e30
+        foreach leaf $leaves {
+            set box [$leaf getBBox]
+            set distance [expr {abs([ord::dbu_to_microns [$box xMin]] - $x) + abs([ord::dbu_to_microns [$box yMin]] - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect [[$best findITerm X] getNet]
+    }
+    puts "clock tree: [llength $spares] spare registers hung on leaves $leaf_pattern"
+}
+
 # Register clock pins under an instance of the tree
 proc sinks_below {inst} {
     set sinks {}

@@ -56,14 +56,16 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the lock, design, bench, coverage and mutant checks of the top, synthesizes and places the engine, holds the placed engine to the floorplan and scan targets (and shows that this check fails on a spoiled engine), and runs the early sign-off of both levels. CI takes the engine's views for the top from the placed engine.
+It runs the lock, design, bench, coverage and mutant checks of the top, the lock, design and bench checks of the metal-only change on its patched copy, synthesizes and places the engine, holds the placed engine to the floorplan and scan targets (and shows that this check fails on a spoiled engine), and runs the early sign-off of both levels. CI takes the engine's views for the top from the placed engine.
 
 | Target | What it does |
 |---|---|
 | `make engine`, `make top` | Each level from synthesis to GDS, checkpoints in `build/LEVEL/` |
 | `make placed` | Both levels through placement |
-| `make signoff` | Both levels to GDS, `signoff run` on each, then the project's checks on the final layouts and their fault cases; the last run's lines are in `runs/make_signoff.txt` |
-| `make handoff` | GDS, abstract LEF with antenna figures, Liberty and SPEF at each corner, netlist and SDC of each mode, for both levels, in `build/handoff/`; it first proves every final stage up to date and stops, with make's account in `build/handoff/make.log`, rather than rebuild one |
+| `make signoff` | Both levels to GDS, the metal-only change of the top, `signoff run` on all three, then the project's checks on the final layouts of the base and of the change, and their fault cases; the last run's lines are in `runs/make_signoff.txt` |
+| `make eco` | The patched copy, its synthesis and the metal-only change of the top, in `build/btag_top_eco/` |
+| `make check-eco-paths` | Slack of each slot's path from its count register to its tag register, on the base and on the change |
+| `make handoff` | GDS, abstract LEF with antenna figures, Liberty and SPEF at each corner, netlist and SDC of each mode, for the engine and for the top with its metal-only change, in `build/handoff/`; it first proves every final stage up to date and stops, with make's account in `build/handoff/make.log`, rather than rebuild one |
 | `make checks`, `make check-faults` | Four-state reset, broadcast latency and scan shift, and the same on broken inputs |
 | `make check-flat-timing`, `make check-flat-timing-engine` | Setup, hold, and the insertion and skew of both clocks across both levels, or in the engine alone, one session a mode and corner |
 | `make check-ir` | Static drop of each rail through both levels |
@@ -73,9 +75,9 @@ It runs the lock, design, bench, coverage and mutant checks of the top, synthesi
 
 The project's own checks stand beside `signoff` for what it does not measure: flat timing, insertion and skew across the levels (`scripts/flat_timing/`), the drop through both levels (`scripts/ir_drop/`), utilization, channels and the densest 50 um squares (`scripts/check_floorplan.tcl`), the antenna figures of the abstract LEF (`flow/common/antenna_lef.tcl`), broadcast latency, scan shift and the four-state reset (`scripts/`), and the bus plan (`scripts/bus_plan/`). Each has a fault target that must fail (the flat check two, one for each clock), except the bus plan, which was seen to fail on the first full pass's ring output budget (41.86 of 40 ns). The constraints set no slew limit on clock paths, so there is no clock-slew check of the project's own; sign-off holds the clock pins to 150 ps at the typical corner.
 
-## RTL freeze
+## RTL freeze and the metal-only change
 
-The RTL is frozen at commit db50580. From here on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit db50580, and `rtl/` is part of the specification's lock, which `signoff run` compares on every run. A change of function after the freeze is made as a metal-only change of the top. Its RTL, model, bench and case edits are patches in `eco/` that make applies to a copy in `build/btag_top_eco/src`, and `eco/tag_rule.tcl`, `eco/route.tcl`, `eco/splice.py` and `eco/finish.tcl` make it on the base top's final database, in the spare cells that both levels carry (`doc/floorplan.rst`, Spare cells). `signoff/btag_top_eco.toml` signs it off against the same locked limits, with a `[frozen]` table that holds the base's placement, base layers, clock tree, pins and outline and the layers via3 to met5, and goals of no cell added, removed, moved or resized.
 
 ## Status
 
