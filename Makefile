@@ -289,8 +289,7 @@ check-antenna-lef-fault: $(ANTENNA_FAULT_LEF) $(ANTENNA_FAULT_DB)
 # Metal-only change of the top
 # The base stays as built. make copies the RTL, model, bench and cases under
 # build/btag_top_eco/src and applies the patches in eco/ there, synthesizes
-# the patched RTL, and maps the change onto the base top's spare cells, on
-# met1 to met3 alone.
+# the patched RTL, and maps the change onto the base top's spare cells.
 ECO := build/btag_top_eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
@@ -330,23 +329,16 @@ $(ECO)/1_synth.v: $(ECO)/1_synth.stamp
 	$(call eco_run,LEVEL=btag_top SYNTH_BUILD=$(ECO) SYNTH_RTL_DIR=$(ECO_SRC)/rtl \
 		RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_btag_top))" yosys -c flow/synth.tcl,1_synth)
 
-# Rewire the spares on the base's final database
-$(ECO)/1_edit.stamp: eco/tag_rule.tcl $(ECO_BASE) $(FLOW_COMMON) $(CONSTRAINTS) $(SRAM_VIEWS) $(ENGINE_VIEWS) FORCE
-	@flow/common/stamp.sh $@ $(filter-out FORCE,$^)
-$(ECO)/1_edit.def: $(ECO)/1_edit.stamp
-	$(call eco_run,LEVEL=btag_top CORNERS=ss_100C_1v60 ECO_BASE=$(ECO_BASE) openroad -no_init -exit eco/tag_rule.tcl,1_edit)
-
-# Route the changed nets, and splice their wiring into the patched DEF
-$(ECO)/2_route.stamp: eco/route.tcl $(ECO)/1_edit.def $(SRAM_VIEWS) $(ENGINE_VIEWS) FORCE
+# Rewire the spares on the base's final database, and route the changed
+# nets on met1 to met3
+$(ECO)/2_route.stamp: eco/tag_rule.tcl $(ECO_BASE) $(FLOW_COMMON) $(CONSTRAINTS) $(SRAM_VIEWS) $(ENGINE_VIEWS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
-$(ECO)/2_route.def: $(ECO)/2_route.stamp
-	$(call eco_run,openroad -no_init -exit eco/route.tcl,2_route)
-$(ECO)/3_spliced.def: eco/splice.py $(ECO)/1_edit.def $(ECO)/2_route.def
-	$(call eco_run,python3 eco/splice.py $(ECO)/1_edit.def $(ECO)/2_route.def $(ECO)/changed_nets.txt $@,3_splice)
+$(ECO)/2_route.odb: $(ECO)/2_route.stamp
+	$(call eco_run,LEVEL=btag_top CORNERS=ss_100C_1v60 ECO_BASE=$(ECO_BASE) openroad -no_init -exit eco/tag_rule.tcl,2_route)
 
 # Fill met1 to met3 again, stream, extract and report
 $(ECO)/6_final.stamp: eco/finish.tcl flow/common/stream.tcl flow/common/extract.tcl flow/common/final_reports.tcl \
-		$(ECO)/3_spliced.def $(SRAM_VIEWS) $(ENGINE_VIEWS) build/btag_engine/6_final.gds FORCE
+		$(ECO)/2_route.odb $(SRAM_VIEWS) $(ENGINE_VIEWS) build/btag_engine/6_final.gds FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^)
 $(ECO)/6_final.odb: $(ECO)/6_final.stamp
 	$(call eco_run,openroad -no_init -exit eco/finish.tcl,6_final)

@@ -176,14 +176,14 @@ Each level gets about 1% of its own placed cells as spares: the number of cluste
 
 Two tie cells serve each cluster. The gates' inputs and the register's data are tied low, the register's reset is tied high, and every output is left open. The gates, the tie cells and the tie nets are ``dont_touch``, so repair neither sizes nor removes them. The register is left free, because its clock pin is on the core clock and the tree builder must connect it to a leaf. A change can then use the register with no change to the tree. The cost is the clock power of its leaf. The cells are named ``spare_NN_KIND_I`` and the ties ``spare_NN_tie_a`` and ``_b``, and ``build/LEVEL/reports/spares.txt`` lists each cluster's place and the cell count of its square.
 
-==========  ============================  ========  ===========  =================
-Level       Cells placed at that point    Clusters  Spare cells  Share
-==========  ============================  ========  ===========  =================
-btag_engine 15,533                        10        150          0.97%
-btag_top    TOP_CELLS                     TOP_CLUSTERS  TOP_SPARES   TOP_SHARE
-==========  ============================  ========  ===========  =================
+===========  ==========================  ========  ===========  =====
+Level        Cells placed at that point  Clusters  Spare cells  Share
+===========  ==========================  ========  ===========  =====
+btag_engine  15,533                      10        150          0.97%
+btag_top     39,176                      26        390          1.00%
+===========  ==========================  ========  ===========  =====
 
-The figures are from the release 1.3 build. The scan chains leave the spare registers out, and the project's scan check does too. The engine's spares sit in its west half, where the sorted lists and the cone tests are densest; the top's follow the input band, the table row's gaps and the spine.
+The figures are from the release 1.3 record build (closure record, Fourth pass). The scan chains leave the spare registers out, and the project's scan check does too. The engine's spares sit mostly in its west half, where its logic is densest. The top's 26 clusters lie in the east region (7), the input band (10) and the spine (9), and none in the table row's gaps or the port-0 strip.
 
 Clock trees
 -----------

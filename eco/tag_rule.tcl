@@ -9,6 +9,16 @@ source flow/common/load.tcl
 
 set block [ord::get_db_block]
 
+# Route the edits incrementally on met1 to met3
+# The global router keeps met4 and met5, which hold the base's wiring and the
+# engines' and SRAMs' pins, but gets no capacity there, so the changed nets'
+# guides stay on met1 to met3.
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_global_routing_layer_adjustment met1-met3 0.2
+set_global_routing_layer_adjustment met4-met5 1.0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+
 # Patch of each slot
 # The register that holds a slot's evaluated tag takes its present input
 # ANDed with N >= 2, which is any of the count's upper four bits, because
@@ -187,52 +197,60 @@ foreach slice $slices {
 close $patch
 
 # Free the changed nets' wires
-# Metal fill on met1 to met3 goes too, and is drawn again around the new
-# wires. Fill on met4 and met5, like their wires, stays as it is.
-# A net whose old wiring used a held layer loses it here, which the frozen
-# check of the held layers then shows. Such nets are listed.
+# Every changed net is routed again from its pins. A changed net whose old
+# wiring used a held layer, via3 to met5, is listed, since that layer then
+# changes.
 set held_layers {via3 met4 via4 met5}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-set nets {}
-set on_held {}
-foreach name [lsort [dict keys $changed_nets]] {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set walk [odb::dbWirePathItr]
-        $walk begin $wire
-        set layers {}
-        while {[$walk getNextPath $path]} {
-            while {[$walk getNextShape $path_shape]} {
-                set shape [odb::dbWirePathShape_shape_get $path_shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    dict set layers [[$via getTopLayer] getName] 1
-                    dict set layers [[[$via getTopLayer] getLowerLayer] getName] 1
-                } else {
-                    dict set layers [[$shape getTechLayer] getName] 1
+proc wire_layers {wire} {
+    global path path_shape
+    set walk [odb::dbWirePathItr]
+    $walk begin $wire
+    set layers {}
+    while {[$walk getNextPath $path]} {
+        while {[$walk getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
                 }
+                dict set layers [[$via getTopLayer] getName] 1
+                dict set layers [[[$via getTopLayer] getLowerLayer] getName] 1
+            } else {
+                dict set layers [[$shape getTechLayer] getName] 1
             }
         }
-        set held [lmap layer $held_layers {expr {[dict exists $layers $layer] ? $layer : [continue]}}]
-        if {[llength $held]} {
-            lappend on_held "$name ([join $held {, }])"
-        }
-        odb::dbWire_destroy $wire
     }
-    lappend nets $name
+    return [dict keys $layers]
 }
-set file [open $reports/eco_held_layer_nets.txt w]
-puts $file [join $on_held "\n"]
+set nets {}
+set unheld {}
+foreach name [lsort [dict keys $changed_nets]] {
+    set net [$block findNet $name]
+    lappend nets $name
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set held [lmap layer [wire_layers $wire] {expr {$layer in $held_layers ? $layer : [continue]}}]
+    if {[llength $held]} {
+        lappend unheld "$name ([join [lsort $held] {, }])"
+        puts "eco: $name loses its wiring on [join [lsort $held] {, }]"
+    }
+    odb::dbWire_destroy $wire
+}
+set file [open $reports/eco_unheld_nets.txt w]
+puts $file [join $unheld "\n"]
 close $file
-puts "eco: [llength $on_held] changed nets had wiring on via3 to met5[expr {[llength $on_held] ? ": [join $on_held {; }]" : ""}]"
 set file [open $build_dir/changed_nets.txt w]
 puts $file [join $nets "\n"]
 close $file
+
+# Take the fill off met1 to met3
+# It is drawn again around the new wires. Fill on met4 and met5, like their
+# wires, stays as it is.
 set removed 0
 foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] in {met1 met2 met3}} {
@@ -240,7 +258,17 @@ foreach fill [$block getFills] {
         incr removed
     }
 }
-puts "eco: [llength $nets] nets to route again, $removed fill shapes removed on met1 to met3"
+puts "eco: [llength $nets] nets to route, [llength $unheld] of them lose wiring on a held layer, $removed fill shapes removed on met1 to met3"
 
-write_db $build_dir/1_edit.odb
-write_def $build_dir/1_edit.def
+# Route the changed nets
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set file [open $reports/eco_route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "eco: $markers routing markers after detailed routing"
+if {$markers} {
+    error "eco: the detailed route left $markers markers"
+}
+
+write_db $build_dir/2_route.odb

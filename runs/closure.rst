@@ -302,3 +302,42 @@ Spare cells and the engine's packing
 
 The engine's south edge packed to 97.2% in the square at (102.8, 2.7) um on release 1.2. Its cause was the same as the top's input band in the third pass, the tree stage: in that square, from the placed database to the tree stage's, the port buffers (16 more), the hold buffers (16) and the branch delay cells (16, stacked on their pins) came in beside the tree's leaves. The port buffers now go in at placement, where the placer spreads the logic around them, and the engine's delay cells go to the least filled 25 um square beside their branch pin, as the top's do. The fix was judged on the placed database and after the tree (``make check-floorplan-btag_engine`` and the same script on ``4_cts.odb``).
 
+On the release 1.3 record build both levels are placed within their targets: the engine at 50.4% and the top at 46.2%. Release 1.2 placed them at 49.4% and 46.1%. The engine's final layout reaches 85.4% in that south-edge square, with 3 squares over 80% (release 1.2: 97.2% and 5). Engine sign-off then passed every check but ``record``, whose figures the spares and the new placement moved (power 6.20 to 6.55 mW, setup slack 1.116 to 0.866 ns, 800 excepted endpoints for 796), and ``signoff run --record`` recorded them.
+
+The top's sign-off on the same build failed ``clocks`` and ``record``. Four spare registers' clock pins read up to 153.84 ps at tt (``spare_05_dfrtp_0/CLK``), against sign-off's 150 ps. The tree stage hangs a spare register on the nearest ungated leaf of its region, and in the east region those leaves lie far from the spare clusters. The reset ports' exceptions now cover 5,912 endpoints instead of 6,020. Both stay open (``signoff/pending``), and the top was not recorded.
+
+Figures of the base at ss unless named, from the release 1.3 record build (``make check-flat-timing``, ``make check-ir``, ``make check-bus-plan``, the floorplan check and sign-off):
+
+===================================  ==============================  ==============================
+Figure                               Release 1.2                     Release 1.3 record build
+===================================  ==============================  ==============================
+Engine sign-off                      PASS, 29 checks                 PASS, 28 checks, after --record
+Top sign-off                         PASS, 31 checks                 FAIL: clocks, record
+Setup, flat (func / shift)           +0.541 / +8.834 ns              +0.462 / +8.661 ns
+Hold, flat (ss / ff)                 +0.303 / +0.055 ns              +0.248 / +0.055 ns
+Insertion of ``clk`` (ss/tt/ff)      5.808 / 3.237 / 2.142 ns        5.654 / 3.168 / 2.103 ns
+Skew of ``clk`` (ss/tt/ff)           0.532 / 0.286 / 0.191 ns        0.422 / 0.242 / 0.170 ns
+Insertion of ``ring_clk``            3.027 / 1.701 / 1.131 ns        3.013 / 1.689 / 1.129 ns
+Skew of ``ring_clk``                 0.121 / 0.075 / 0.046 ns        0.247 / 0.134 / 0.092 ns
+Engine alone, sign-off               +1.116 ns, +0.057 ns at ff      +0.866 ns, +0.059 ns at ff
+Bus plan                             36 of 36 rows                   36 of 36 rows
+Static drop, top alone (VPWR/VGND)   0.065% / 0.180%                 0.065% / 0.181%
+Placed utilization (engine / top)    49.4% / 46.1%                   50.4% / 46.2%
+Densest final square (engine / top)  97.2% / 93.9%                   85.4% / 95.3%
+Power (engine / top, sign-off)       6.20 / 115.3 mW                 6.55 / 117.1 mW
+===================================  ==============================  ==============================
+
+Every project check passed on the base: flat timing of both levels and of the engine alone, the drop, the bus plan, the floorplan and scan targets, broadcast latency, the four-state reset and scan shift, and each check's fault case. The scan check first failed at the top, because it left out spare registers by their own names, and an engine's spares go by the engine's path there (``u_engine_0/spare_00_dfrtp_0``). It now matches the last part of the name, and it passes.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/tag_rule.tcl`` finds each slot's tag register and count bits by their RTL names and builds the new condition from the nearest spare cluster that still holds a form. It uses one or-and form (two o21ai and a nand2) and one nor-aoi form (two nor2, an inverter and an a21oi) per cluster, so two slots can share a cluster. The 12 slots took 40 spare gates from 8 clusters, eight slots in the or-and form and four in the nor-aoi form, 66 to 570 um from the tag registers (median 134 um). Slot 2 of slice 2 lies farthest, because cluster 19 serves that slice's other two slots and the next cluster in the spine is 560 um away. The edit changes 116 nets: the 40 new nets of the forms' outputs, the 12 tag registers' old inputs, the 48 count bits and the 16 tie nets of the used clusters.
+
+Two ways of routing the change were run on the base top:
+
+* **Every other net held.** A scratch session from the DEF turned every unchanged net into a special net with its wires as special wiring, and routed the changed nets alone on met1 to met3. On the top's routed database before its repair rounds (``5_route``), the router left about 90 markers, shorts and spacing errors at the spare clusters, where held wires crossed pins that no wire had served before (the spares' outputs and their untied inputs). Keeping each count bit's old wiring and routing only a branch from its nearest old pin cut the new wire from 16.2 to 5.2 mm, and left 89 markers. Freeing the held signal nets named in the markers, round by round, left 143, 78 and 55 markers after three rounds with 65 nets freed. The way was dropped for this build.
+* **Incremental routing on the final database.** The committed flow routes the change as the repair rounds do: ``global_route -start_incremental`` before the edit, ``-end_incremental`` after it, with met4 and met5 given no global-routing capacity, then ``detailed_route``. It left no marker in 16 minutes, but its repair moved neighbouring wires. Sign-off's frozen check counts 641 rerouted nets and changes on every held layer: 108 on via3, 109 on met4, and 4 each on via4 and met5. One count bit, ``u_slice_0.g_slot[2].count[1]``, also lost its old wiring on via3 and met4, which the edit frees.
+
+The routed change misses timing as well. Setup at ss is -1.022 ns on slot 2 of slice 0, from ``u_slice_0.result[60]`` through ``spare_20_o21ai_0`` and ``spare_20_nand2_0`` to ``u_slice_0.evaluated[2]``. The count register's ``sdfxtp_1`` and the old input's ``a21oi_2`` each drive about 0.19 pF to the cluster 230 um away, and reach slews of 2.8 and 3.5 ns against the 0.75 ns limit. Five nets break the antenna rule's side-area ratio (407 to 1,081 against 400), and no diode can be added. Among them are a moved neighbour (``net6682``) and the tag net of slot 2 of slice 1. The change therefore needs spares nearer the slices, or a buffer spare on each long net, and a route that holds the held layers. Neither was built in this pass.
+

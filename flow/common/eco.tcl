@@ -322,6 +322,39 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+# Free the cells that break a tie cell's padding
+# The route stage's antenna repair places its diodes without the padding,
+# and on the release 1.3 build one diode abutted a tie cell, which
+# check_placement rejects after this stage's legalization. Such a neighbour
+# is legalized and routed again with the repair's cells.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set crowded 0
+dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    foreach left [lrange $cells 0 end-1] right [lrange $cells 1 end] {
+        lassign $left left_min left_max left_inst
+        lassign $right right_min right_max right_inst
+        if {$right_min - $left_max >= $site} {
+            continue
+        }
+        foreach {tie other} [list $left_inst $right_inst $right_inst $left_inst] {
+            if {[[$tie getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && $other ni $changed} {
+                lappend changed $other
+                incr crowded
+            }
+        }
+    }
+}
+puts "eco: $crowded cells freed from a tie cell's padding"
+
 set nets {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {

@@ -377,7 +377,7 @@ foreach inst [$block getInsts] {
     if {![is_register $master]} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [lindex [split [$inst getName] /] end]]} {
         incr spares
         continue
     }

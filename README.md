@@ -6,7 +6,7 @@ Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor 
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-Release 1.2 was built by one `make signoff` from an empty build folder, and every project check passes on that build: flat timing at every corner in both modes, the clock insertion and skew limits through both levels for `clk` and `ring_clk`, the engine alone in flat timing, the drop, the floorplan, density and scan targets, broadcast latency, four-state outputs and the bus plan. The engine signed off in that run; the top failed only the `record` check, on a figure that the release changed on purpose, and signs off after the figure was recorded (Release 1.2, below). `signoff/pending` is empty.
+Release 1.2 is the signed-off release, and the table below gives its figures. Release 1.3 is in progress: both levels now carry spare cells, and the two-track tag rule is to be made as a metal-only change of the top. On the release 1.3 record build the engine signs off. The top fails `clocks` on four spare registers' clock pins (up to 153.84 ps at tt, against 150 ps) and `record`. The metal-only change is built and routed, but it misses setup by 1.022 ns on one slot, breaks the antenna rule on five nets, and changes the held layers via3 to met5, so it is not signed off. `signoff/pending` lists each of these with its cause (closure record, Fourth pass).
 
 ## Outline
 
@@ -85,12 +85,27 @@ Closed: the specification, the reference model, the RTL at full size, the testbe
 
 Weaknesses that stay listed:
 
+- Release 1.3's base top fails sign-off's clock pin slew on four spare registers, and its metal-only change is not closed (Release 1.3, in progress).
+- The spare registers are clocked: the engine's tree carries 7 more ungated leaves and 12 more delay cells than in release 1.2. Its power rose from 6.20 to 6.55 mW, 0.30 mW of that in the clock tree.
+
 - The release 1.2 build's `make signoff` from an empty folder failed the top's `record` check on the exception coverage that the release changed (the antenna diodes on the reset nets, 31 more endpoints for each of the two exceptions on the reset ports in the functional mode). The top signs off on that build after the figure was recorded, and no `make signoff` from an empty folder was run at the recording commit or later; their flow inputs equal those of the release build's commit.
 - The post-route repair's second round still finds one logic net over 90% of the slew limit (0.691 ns), and one clock group net reads 0.74998 ns against the 0.75 ns limit on the flow's extraction. The input band stays packed to 87 to 92% on the final layout; the tree stage's delay cells were spread, and placement was not changed.
 - The core clock's insertion rose from 5.686 to 5.808 ns and its skew from 0.486 to 0.532 ns at ss; the share of the spread delay cells was not timed apart.
-- The engine's final layout packs 97.2% in one square of its south edge; the engine was not placed again.
 - The engine's clock tree walk (`flow/common/clock_tree.tcl`) stays apart from the top's (`flow/btag_top/clock_util.tcl`).
 - The rebuild that `make handoff` used to run is make's own decision, which its debug output does not explain: it gives the only prerequisite as older (closure record, Third pass). The hand-off now proves the final stages up to date and holds them, instead of removing that cause.
+
+## Release 1.3, in progress
+
+Built so far, on the release 1.3 record build (`make` of each level from an empty build folder at commit 4948237 with the fixes of this pass, `THREADS=8`):
+
+- Spare cells in both levels: 150 in 10 clusters in the engine, 390 in 26 clusters in the top, about 1% of each level's placed cells, placed by query and legalized at placement (floorplan document, Spare cells). The levels stay within their utilization targets placed (engine 50.4%, top 46.2%).
+- The engine's south-edge square packs to 85.4% on the final layout instead of 97.2%. The port buffers now go in at placement, and the tree's delay cells are spread.
+- Engine sign-off: SIGNOFF PASS (28 checks) after `--record`. Setup is +0.866 ns, hold +0.059 ns at ff, and power 6.55 mW.
+- Top sign-off: `clocks` and `record` fail (above), and every other check passes. Setup is +0.462 ns, hold +0.055 ns at ff, and power 117.1 mW.
+- The change's patch, bench and faults on the patched copy: bench, coverage (100%), mutants (28 of 30, 18 of 20) and three tag-rule faults pass. CI runs the copy's lock, design and bench checks.
+- The change's layout: 40 spare gates rewired, 116 nets changed, no cell added, removed, moved or resized, and no routing marker. It fails on timing, antennas and the held layers (closure record, Fourth pass). `make check-eco-paths` gives each slot's count-to-tag slack before and after (`runs/eco_paths.txt`).
+
+Not yet done for release 1.3: the top's spare clock pins, a change that meets timing and the antenna rule and holds via3 to met5, sign-off of the change, the project's checks on its layout, the record of the top, and a release build from an empty folder.
 
 ## Releases
 
