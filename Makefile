@@ -367,12 +367,17 @@ check-eco-paths: $(ECO)/6_final.odb build/btag_top/6_final.odb
 				|| { tail -n 20 $(CHECKS)/eco_paths/$${side}_$$corner.log; exit 1; }; \
 		done; \
 	done
-	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	@status=0; \
+	rm -f $(CHECKS)/eco_paths/table.txt; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 		paste -d ' ' $(CHECKS)/eco_paths/btag_top_$$corner.txt $(CHECKS)/eco_paths/btag_top_eco_$$corner.txt \
 			| awk 'NR == 1 { print "slice slot check corner before_ns after_ns spares"; next } \
 				{ print $$1, $$2, $$3, $$4, $$5, $$11, $$12; if ($$11 < 0) bad = 1 } END { exit bad }' \
-			|| { echo "check-eco-paths: a negative slack at $$corner"; exit 1; }; \
-	done | tee $(CHECKS)/eco_paths/table.txt
+			>> $(CHECKS)/eco_paths/table.txt \
+			|| { echo "check-eco-paths: a negative slack at $$corner" >> $(CHECKS)/eco_paths/table.txt; status=1; }; \
+	done; \
+	cat $(CHECKS)/eco_paths/table.txt; \
+	exit $$status
 
 # Early sign-off: constraints and taps, on the placed engine and the top's netlist
 .PHONY: early-btag_engine early-btag_top

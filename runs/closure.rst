@@ -292,6 +292,8 @@ Fourth pass: spare cells and the two-track tag rule as a metal-only change
 
 Release 1.3 puts spare cells into both levels, builds and signs off that base, and then makes one change of function, the two-track tag rule, as a metal-only change of the top on the base top's final database. The RTL of the base is that of commit db50580, and ``rtl/`` is now part of the specification's lock.
 
+The release 1.3 record build is this pass's build, in one build folder that was empty at its start, with ``THREADS=8``. The engine ran three times as the fixes below landed, the top once from synthesis, and again from its first repair round after the padding fix below. Its base flow is that of commit 985bebb. It is a record build, not the release build, which must run again from an empty folder.
+
 Spare cells and the engine's packing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -339,5 +341,12 @@ Two ways of routing the change were run on the base top:
 * **Every other net held.** A scratch session from the DEF turned every unchanged net into a special net with its wires as special wiring, and routed the changed nets alone on met1 to met3. On the top's routed database before its repair rounds (``5_route``), the router left about 90 markers, shorts and spacing errors at the spare clusters, where held wires crossed pins that no wire had served before (the spares' outputs and their untied inputs). Keeping each count bit's old wiring and routing only a branch from its nearest old pin cut the new wire from 16.2 to 5.2 mm, and left 89 markers. Freeing the held signal nets named in the markers, round by round, left 143, 78 and 55 markers after three rounds with 65 nets freed. The way was dropped for this build.
 * **Incremental routing on the final database.** The committed flow routes the change as the repair rounds do: ``global_route -start_incremental`` before the edit, ``-end_incremental`` after it, with met4 and met5 given no global-routing capacity, then ``detailed_route``. It left no marker in 16 minutes, but its repair moved neighbouring wires. Sign-off's frozen check counts 641 rerouted nets and changes on every held layer: 108 on via3, 109 on met4, and 4 each on via4 and met5. One count bit, ``u_slice_0.g_slot[2].count[1]``, also lost its old wiring on via3 and met4, which the edit frees.
 
+The repair rounds of the top's first base build stopped on a padding check: the route stage's antenna repair had put a diode against a tie cell (``u_buffer_bank0.u_ram_low_5762``), and ``check_placement`` rejected it after the repair's legalization. The repair rounds now free such a neighbour, legalize it with the repair's cells and route its nets again. One cell was freed on this build.
+
 The routed change misses timing as well. Setup at ss is -1.022 ns on slot 2 of slice 0, from ``u_slice_0.result[60]`` through ``spare_20_o21ai_0`` and ``spare_20_nand2_0`` to ``u_slice_0.evaluated[2]``. The count register's ``sdfxtp_1`` and the old input's ``a21oi_2`` each drive about 0.19 pF to the cluster 230 um away, and reach slews of 2.8 and 3.5 ns against the 0.75 ns limit. Five nets break the antenna rule's side-area ratio (407 to 1,081 against 400), and no diode can be added. Among them are a moved neighbour (``net6682``) and the tag net of slot 2 of slice 1. The change therefore needs spares nearer the slices, or a buffer spare on each long net, and a route that holds the held layers. Neither was built in this pass.
 
+Sign-off of the change (``signoff run signoff/btag_top_eco.toml`` on the record build, ``runs/signoff_btag_top_eco_1_3.txt``) passed 26 checks and failed 7. The logic of the change holds: ``equiv`` proves the rewired netlist against the synthesis of the patched RTL, ``rtl`` against the patched RTL, and the patched bench passes on the RTL, in ``gatesim`` on the change's netlist, in ``coverage`` (100% of lines and branches) and in ``mutants`` (28 of 30 and 18 of 20). Its three faults fail first_event as they must. The goals hold, with no cell added, removed, resized or moved, and so do DRC, LVS, the drop and the frozen check's ports, pins, pin order, outline, placement, base layers and clock tree. It fails ``slack``, ``electrical`` and ``antenna`` on the long nets above, ``frozen`` on the held layers, ``routing`` on 10 shorts between wires that the router put on met4 and the base's metal fill there, ``clocks`` on the base's four spare clock pins, and ``record``, which has no row for the change. Each stands in ``signoff/pending``.
+
+The project's checks on the change's layout passed the floorplan and scan targets, the drop (top alone 0.064% and 0.129%), the bus plan (36 of 36 rows), broadcast latency (2 cycles for every engine), the four-state reset of the patched RTL and scan shift through every chain. ``make check-flat-timing`` failed setup at ss, on the same path as sign-off. ``make check-eco-paths`` gives each slot's count-to-tag slack before and after (``runs/eco_paths.txt``). Setup falls from +5.1 to +6.0 ns to between -1.022 and +4.668 ns, and hold at ff rises on every slot.
+
+Not run or left open in this pass: the repair of the spare clock pins, spares or buffers that bring the change's nets within their limits, a route that holds via3 to met5 and closes, sign-off and the record of the change and of the top, ``make handoff`` of the change, and a release build from an empty folder. The bench's author saw the first lines of ``eco/rtl.patch``, which hold the condition that the change request states.

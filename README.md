@@ -96,14 +96,14 @@ Weaknesses that stay listed:
 
 ## Release 1.3, in progress
 
-Built so far, on the release 1.3 record build (`make` of each level from an empty build folder at commit 4948237 with the fixes of this pass, `THREADS=8`):
+Built so far, on the release 1.3 record build (both levels from an empty build folder with the base flow of commit 985bebb, `THREADS=8`, closure record, Fourth pass):
 
 - Spare cells in both levels: 150 in 10 clusters in the engine, 390 in 26 clusters in the top, about 1% of each level's placed cells, placed by query and legalized at placement (floorplan document, Spare cells). The levels stay within their utilization targets placed (engine 50.4%, top 46.2%).
 - The engine's south-edge square packs to 85.4% on the final layout instead of 97.2%. The port buffers now go in at placement, and the tree's delay cells are spread.
 - Engine sign-off: SIGNOFF PASS (28 checks) after `--record`. Setup is +0.866 ns, hold +0.059 ns at ff, and power 6.55 mW.
 - Top sign-off: `clocks` and `record` fail (above), and every other check passes. Setup is +0.462 ns, hold +0.055 ns at ff, and power 117.1 mW.
 - The change's patch, bench and faults on the patched copy: bench, coverage (100%), mutants (28 of 30, 18 of 20) and three tag-rule faults pass. CI runs the copy's lock, design and bench checks.
-- The change's layout: 40 spare gates rewired, 116 nets changed, no cell added, removed, moved or resized, and no routing marker. It fails on timing, antennas and the held layers (closure record, Fourth pass). `make check-eco-paths` gives each slot's count-to-tag slack before and after (`runs/eco_paths.txt`).
+- The change's layout: 40 spare gates rewired, 116 nets changed, no cell added, removed, moved or resized, and no routing marker. Its sign-off passes 26 checks, equivalence with the patched RTL's synthesis, DRC and LVS among them, and fails 7: setup (-1.022 ns on one slot), slew and capacitance on the long new nets, antennas on five nets, the held layers via3 to met5 (641 nets rerouted), shorts to the met4 fill, the base's spare clock pins and the record (`runs/signoff_btag_top_eco_1_3.txt`). The project's checks pass on it except flat timing's setup and `make check-eco-paths` (`runs/eco_paths.txt`).
 
 Not yet done for release 1.3: the top's spare clock pins, a change that meets timing and the antenna rule and holds via3 to met5, sign-off of the change, the project's checks on its layout, the record of the top, and a release build from an empty folder.
 
