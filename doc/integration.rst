@@ -59,6 +59,17 @@ Test
 
 In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 MHz. Chains 0 to 7 are on ``clk``, 1,715 registers each, and chain 8 on ``ring_clk``, 728 registers. ``scan_mode`` bypasses both reset synchronizers of every level, so the tester controls the resets directly.
 
+Changes since release 1.2
+-------------------------
+
+Release 1.3 is not yet released. Its base carries spare cells in both levels, and the two-track tag rule of the interface specification (Evaluation and decision) is made as a metal-only change of the top on that base. The figures below are from the release 1.3 record build, on which the change is not closed (closure record, Fourth pass).
+
+* Function: a cone with ``N = 1`` is no longer tagged, whatever ``L_CUT[0]`` holds. Nothing else at the ports changes: the decision word, ``displaced_max``, the 13-cycle latency, the throughput and the ring.
+* Cells: 150 spare cells in each engine and 390 in the top, at fixed places. No cell moves between the base and the change.
+* Masks: the change rewires spare cells, so the base layers, with every cell and filler, stay the same. The aim is a change on met1 to met3 and their vias alone. The record build's route of the change also touched via3, met4, via4 and met5, so that aim is not met yet.
+* Views: the top's views in the hand-off come from the change. The engine's views are those of its base, which changed from release 1.2 with its spares, its port buffers and its clock tree.
+* Timing: on the base, flat setup is +0.462 ns and hold +0.055 ns at ff, and ``clk`` has 5.654 ns of insertion and 0.422 ns of skew at ss. The change misses setup by 1.022 ns on one slot's tag register, which is open.
+
 Hand-off views
 --------------
 

@@ -181,7 +181,7 @@ Evaluation and decision
 
 Cone *i* of the event, in engine *e* = *i* mod 4 and slot *j* = *i* div 4, is tagged when ``N >= 2`` and ``L >= L_CUT[N - 1]``. A cone with ``N`` of 0 or 1 is never tagged, because a single track's jet probability is that track's own probability, and one mismeasured track could then tag a light-quark jet. ``L_CUT[0]`` is written and read as every other entry, but no tag depends on it. ``displaced_max`` is the largest ``D`` over all slots of all engines. The jet probability of a cone falls monotonically with ``L`` for each ``N``, so ``L_CUT[N - 1]`` is the summed log-probability at which the probability reaches the cut.
 
-The base layout of release 1.3, before its metal-only change, tags with ``N >= 1`` and ``L >= L_CUT[N - 1]``, as releases 1.0 to 1.2 do. The change is released with the top's layout (Integration notes, Changes since release 1.2).
+Releases 1.0 to 1.2, and the base layout of release 1.3 before its metal-only change, tag with ``N >= 1`` and ``L >= L_CUT[N - 1]``. The rule above comes with that change of the top's layout (Integration notes, Changes since release 1.2).
 
 The decision word of an event is on ``dec_data`` with ``dec_valid`` high at edge ``E + 13``, where ``E`` is the edge at which the event's last entry left the buffer. Decisions come in event order, one for every event, including empty and replayed events. The latency does not depend on the data.
 

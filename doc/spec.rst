@@ -35,7 +35,7 @@ Decision                top     Summary stations east, assembly, output register
 
 The input latency P from a track-port sample to the earliest exit from the buffer is 21 edges: 16 to the buffer writer, and 5 from the write to the exit (write, two cycles before the read, the read, and the prefetch queue).
 
-The jet probability of a cone is P = exp(-L) sum over k < N of L^k / k!, with L the summed log-probability and N the number of tracks summed. P falls monotonically with L for each N, so the test P < P_cut is exactly L >= L_cut(N). The ring loads the 16-entry ``L_CUT`` table, indexed by N - 1, and each of the four slices holds its own copy, written by the same ring write. A cone is tagged only with N >= 2: for N = 1 the jet probability is the one track's own probability, so a single mismeasured track would tag a light-quark jet. ``L_CUT[0]`` stays in the table and tags nothing. The frozen base layout of release 1.3 still tags with N >= 1, and its metal-only change makes the released rule (Integration notes, Changes since release 1.2). Both lifetime signs enter a cone's list, each track with the log-probability of its own sign, because the list keeps the 16 largest signed values and the negative ones fall out first.
+The jet probability of a cone is P = exp(-L) sum over k < N of L^k / k!, with L the summed log-probability and N the number of tracks summed. P falls monotonically with L for each N, so the test P < P_cut is exactly L >= L_cut(N). The ring loads the 16-entry ``L_CUT`` table, indexed by N - 1, and each of the four slices holds its own copy, written by the same ring write. A cone is tagged only with N >= 2: for N = 1 the jet probability is the one track's own probability, so a single mismeasured track would tag a light-quark jet. ``L_CUT[0]`` stays in the table and tags nothing. The base layout of release 1.3 still tags with N >= 1, and its metal-only change makes this rule (Integration notes, Changes since release 1.2). Both lifetime signs enter a cone's list, each track with the log-probability of its own sign, because the list keeps the 16 largest signed values and the negative ones fall out first.
 
 Latency
 -------
