@@ -81,7 +81,7 @@ The RTL is frozen at commit db50580, and `rtl/` is part of the specification's l
 
 ## Status
 
-Closed: the specification, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, scan at both levels with the top's chains through the engines, both levels routed to GDS with their clock trees, sign-off of both levels, timing across both levels in both modes at every corner, the clock insertion and skew limits for both clocks, the engine alone in flat timing, antenna figures at the engine's pins, the drop, the floorplan and density targets, the bus plan, a hand-off that reuses the signed-off build, and the project's checks with their fault cases. `signoff/pending` is empty. The closure work and its builds are in the closure record (`runs/closure.rst`).
+Closed: the specification, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, scan at both levels with the top's chains through the engines, both levels routed to GDS with their clock trees, sign-off of both levels, timing across both levels in both modes at every corner, the clock insertion and skew limits for both clocks, the engine alone in flat timing, antenna figures at the engine's pins, the drop, the floorplan and density targets, the bus plan, a hand-off that reuses the signed-off build, and the project's checks with their fault cases, all for release 1.2. For release 1.3, the spare cells in both levels, the engine's base sign-off, the change's patch with its bench, and the change's layout are built, and the open items stand in `signoff/pending` (Release 1.3, in progress). The closure work and its builds are in the closure record (`runs/closure.rst`).
 
 Weaknesses that stay listed:
 
