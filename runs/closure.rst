@@ -306,7 +306,7 @@ The engine's south edge packed to 97.2% in the square at (102.8, 2.7) um on rele
 
 On the release 1.3 record build both levels are placed within their targets: the engine at 50.4% and the top at 46.2%. Release 1.2 placed them at 49.4% and 46.1%. The engine's final layout reaches 85.4% in that south-edge square, with 3 squares over 80% (release 1.2: 97.2% and 5). Engine sign-off then passed every check but ``record``, whose figures the spares and the new placement moved (power 6.20 to 6.55 mW, setup slack 1.116 to 0.866 ns, 800 excepted endpoints for 796), and ``signoff run --record`` recorded them.
 
-The top's sign-off on the same build failed ``clocks`` and ``record``. Four spare registers' clock pins read up to 153.84 ps at tt (``spare_05_dfrtp_0/CLK``), against sign-off's 150 ps. The tree stage hangs a spare register on the nearest ungated leaf of its region, and in the east region those leaves lie far from the spare clusters. The reset ports' exceptions now cover 5,912 endpoints instead of 6,020. Both stay open (``signoff/pending``), and the top was not recorded.
+The top's sign-off on the same build failed ``clocks`` and ``record``. Four spare registers' clock pins read up to 153.84 ps at tt (``spare_05_dfrtp_0/CLK``), against sign-off's 150 ps. The tree stage hangs a spare register on the nearest ungated leaf of its region, and in the east region those leaves lie far from the spare clusters. The reset ports' exceptions now cover 5,912 endpoints instead of 6,020. Both stay open (``signoff/pending``), and the top was not recorded. A probe of the final database (not in the repository) found six of the east region's spare registers on one ungated leaf (``clk_south_0_7910303``), 137 to 517 um from it, while a gated leaf lies 5 to 82 um from each spare. Hanging a spare on a gated leaf would gate its clock, so the next build needs a leaf of its own for the spares that no ungated leaf lies near.
 
 Figures of the base at ss unless named, from the release 1.3 record build (``make check-flat-timing``, ``make check-ir``, ``make check-bus-plan``, the floorplan check and sign-off):
 
