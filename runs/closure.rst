@@ -349,4 +349,6 @@ Sign-off of the change (``signoff run signoff/btag_top_eco.toml`` on the record 
 
 The project's checks on the change's layout passed the floorplan and scan targets, the drop (top alone 0.064% and 0.129%), the bus plan (36 of 36 rows), broadcast latency (2 cycles for every engine), the four-state reset of the patched RTL and scan shift through every chain. ``make check-flat-timing`` failed setup at ss, on the same path as sign-off. ``make check-eco-paths`` gives each slot's count-to-tag slack before and after (``runs/eco_paths.txt``). Setup falls from +5.1 to +6.0 ns to between -1.022 and +4.668 ns, and hold at ff rises on every slot.
 
-Not run or left open in this pass: the repair of the spare clock pins, spares or buffers that bring the change's nets within their limits, a route that holds via3 to met5 and closes, sign-off and the record of the change and of the top, ``make handoff`` of the change, and a release build from an empty folder. The bench's author saw the first lines of ``eco/rtl.patch``, which hold the condition that the change request states.
+``make handoff`` on the record build ran no flow stage and wrote all 22 views, the top's from the change. Those views are of a change that is not signed off.
+
+Not run or left open in this pass: the repair of the spare clock pins, spares or buffers that bring the change's nets within their limits, a route that holds via3 to met5 and closes, sign-off and the record of the change and of the top, and a release build from an empty folder. The bench's author saw the first lines of ``eco/rtl.patch``, which hold the condition that the change request states.

@@ -105,6 +105,8 @@ Built so far, on the release 1.3 record build (both levels from an empty build f
 - The change's patch, bench and faults on the patched copy: bench, coverage (100%), mutants (28 of 30, 18 of 20) and three tag-rule faults pass. CI runs the copy's lock, design and bench checks.
 - The change's layout: 40 spare gates rewired, 116 nets changed, no cell added, removed, moved or resized, and no routing marker. Its sign-off passes 26 checks, equivalence with the patched RTL's synthesis, DRC and LVS among them, and fails 7: setup (-1.022 ns on one slot), slew and capacitance on the long new nets, antennas on five nets, the held layers via3 to met5 (641 nets rerouted), shorts to the met4 fill, the base's spare clock pins and the record (`runs/signoff_btag_top_eco_1_3.txt`). The project's checks pass on it except flat timing's setup and `make check-eco-paths` (`runs/eco_paths.txt`).
 
+- `make handoff` on that build ran no flow stage and wrote all 22 views, the top's from the change, which is not signed off.
+
 Not yet done for release 1.3: the top's spare clock pins, a change that meets timing and the antenna rule and holds via3 to met5, sign-off of the change, the project's checks on its layout, the record of the top, and a release build from an empty folder.
 
 ## Releases
