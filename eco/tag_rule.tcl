@@ -1,7 +1,7 @@
 # Two-track tag rule on spare cells
 
 # make sets ECO_BASE. ECO_BUILD (another folder), ECO_MET4_ADJUST (the
-# global router's met4 adjustment, 1.0 unless set) and ECO_DRY (stop after
+# global router's met4 adjustment, 0.5 unless set) and ECO_DRY (stop after
 # choosing the spares) serve trial runs outside make.
 set build_dir [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/btag_top_eco"}]
 set reports $build_dir/reports
@@ -12,14 +12,17 @@ source flow/common/load.tcl
 
 set block [ord::get_db_block]
 
-# Route the edits incrementally, aiming at met1 to met3
-# The global router keeps met4 and met5, which hold the base's wiring and the
-# engines' and SRAMs' pins, but gets no capacity there, so the changed nets'
-# guides stay on met1 to met3. The detailed router may still leave them. It starts from the base's routes, so that the
-# guides avoid the crowded squares.
+# Route the edits incrementally on met1 to met4, holding via4 and met5
+# The strip under the engines is full on met1 to met3. Kept there, the
+# changed nets ran 3 to 6 times their distance, and the router moved
+# neighbours on via3 to met5 all the same (closure record, Fifth pass). The
+# global router therefore gives the changed nets half of met4's capacity,
+# and none of met5's, which holds the base's wiring and the engines' and
+# SRAMs' pins. The route starts from the base's routes, so that the guides
+# avoid the crowded squares.
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_global_routing_layer_adjustment met1-met3 0.2
-set_global_routing_layer_adjustment met4 [expr {[info exists ::env(ECO_MET4_ADJUST)] ? $::env(ECO_MET4_ADJUST) : 1.0}]
+set_global_routing_layer_adjustment met4 [expr {[info exists ::env(ECO_MET4_ADJUST)] ? $::env(ECO_MET4_ADJUST) : 0.5}]
 set_global_routing_layer_adjustment met5 1.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
@@ -210,17 +213,57 @@ dict for {cluster slots_here} $load {
     }
 }
 
+# Layers of a wire
+# via4 and met5 are held. via3 and met4 are reported as well, because the
+# change is meant to leave them where it can.
+set held_layers {via4 met5}
+set upper_layers {via3 met4 via4 met5}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc wire_layers {wire} {
+    global path path_shape
+    set walk [odb::dbWirePathItr]
+    $walk begin $wire
+    set layers {}
+    while {[$walk getNextPath $path]} {
+        while {[$walk getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                dict set layers [[$via getTopLayer] getName] 1
+                dict set layers [[[$via getTopLayer] getLowerLayer] getName] 1
+            } else {
+                dict set layers [[$shape getTechLayer] getName] 1
+            }
+        }
+    }
+    return [dict keys $layers]
+}
+
 # Take a count bit from the buffer of it nearest the cluster
 # A count register is a small scan flop. Tied to the spares straight from
 # its output, slice 2's count register drove 0.20 pF, with a slew of 3 ns at
 # ss, into its old loads as well, and that slot missed setup by 1.0 ns. Where
 # the register drives buffers, the spares take the bit from the one nearest
-# their cluster. Returns the net to use.
+# their cluster. A net that gains a load is routed again, so a source whose
+# base wiring uses via4 or met5, the held layers, is taken only when no other
+# is free of them: the register's own net comes before such a buffer.
+# Returns the net to use.
 set sources {}
+proc held_free {net} {
+    global held_layers
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 1
+    }
+    return [expr {![llength [lmap layer [wire_layers $wire] {expr {$layer in $held_layers ? $layer : [continue]}}]]}]
+}
 proc count_source {net x y} {
     global sources
-    set best $net
-    set best_distance 1e30
+    set candidates [list [list [held_free $net] 0 0.0 $net]]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
@@ -231,13 +274,15 @@ proc count_source {net x y} {
             continue
         }
         lassign [centre $inst] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance < $best_distance} {
-            set best $output
-            set best_distance $distance
-        }
+        lappend candidates [list [held_free $output] 1 [expr {abs($bx - $x) + abs($by - $y)}] $output]
     }
-    lappend sources [list [$net getName] [$best getName] [expr {$best eq $net ? "register" : [format "%.1f" $best_distance]}]]
+    # Free of the held layers first, then a buffer before the register, then
+    # the nearest (lsort is stable)
+    set candidates [lsort -real -increasing -index 2 $candidates]
+    set candidates [lsort -integer -decreasing -index 1 $candidates]
+    set candidates [lsort -integer -decreasing -index 0 $candidates]
+    lassign [lindex $candidates 0] free_of_held is_buffer distance best
+    lappend sources [list [$net getName] [$best getName] [expr {$is_buffer ? [format "%.1f" $distance] : "register"}]]
     return $best
 }
 
@@ -334,33 +379,7 @@ if {[info exists ::env(ECO_DRY)]} {
 
 # Free the changed nets' wires
 # Every changed net is routed again from its pins. A changed net whose old
-# wiring used a held layer, via3 to met5, is listed, since that layer then
-# changes.
-set held_layers {via3 met4 via4 met5}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-proc wire_layers {wire} {
-    global path path_shape
-    set walk [odb::dbWirePathItr]
-    $walk begin $wire
-    set layers {}
-    while {[$walk getNextPath $path]} {
-        while {[$walk getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                dict set layers [[$via getTopLayer] getName] 1
-                dict set layers [[[$via getTopLayer] getLowerLayer] getName] 1
-            } else {
-                dict set layers [[$shape getTechLayer] getName] 1
-            }
-        }
-    }
-    return [dict keys $layers]
-}
+# wiring used a held layer is listed, since that layer then changes.
 set nets {}
 set unheld {}
 foreach name [lsort [dict keys $changed_nets]] {
@@ -401,10 +420,10 @@ global_route -end_incremental -allow_congestion -verbose
 
 # Wiring of every net on via3 to met5 before the route
 # The router may move any routed net near a marker once its first passes are
-# done. Each unchanged net's shapes on the held layers are kept here, so that
-# the nets it moves there can be named afterwards.
+# done. Each unchanged net's shapes on via3 to met5 are kept here, so that
+# the nets it moves there can be named afterwards, layer by layer.
 proc held_shapes {wire} {
-    global path path_shape held_layers
+    global path path_shape upper_layers
     set shapes {}
     set walk [odb::dbWirePathItr]
     $walk begin $wire
@@ -420,7 +439,7 @@ proc held_shapes {wire} {
             } else {
                 set layer [[$shape getTechLayer] getName]
             }
-            if {$layer in $held_layers} {
+            if {$layer in $upper_layers} {
                 lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
             }
         }
@@ -463,7 +482,12 @@ dict for {name shapes} $before {
     set wire [[$block findNet $name] getWire]
     set after [expr {$wire eq "NULL" ? {} : [held_shapes $wire]}]
     if {$after ne $shapes} {
-        set layers [lsort -unique [lmap shape [concat $shapes $after] {lindex $shape 0}]]
+        set layers {}
+        foreach layer $upper_layers {
+            if {[lsearch -all -inline -index 0 $shapes $layer] ne [lsearch -all -inline -index 0 $after $layer]} {
+                lappend layers $layer
+            }
+        }
         lappend moved "$name ([join $layers {, }])"
     }
 }

@@ -9,15 +9,15 @@ gds = "build/btag_top_eco/6_final.gds"
 
 # Metal-only change on the signed-off base
 # The change uses spare cells that the base already holds, so every base
-# layer and every placed cell stays. Only met1 to met3 and the vias up to
-# via2 are to change. via3, met4, via4 and met5 are held, so that the change
-# costs the masks of the lower metal only; the route does not meet that yet
-# (signoff/pending).
+# layer and every placed cell stays. The strip under the engines is full on
+# met1 to met3, so the change's nets also take met4 and via3 (closure record,
+# ECO). via4 and met5 are held: the change costs the masks of met1 to met4
+# and their vias up to via3.
 [frozen]
 start = "build/btag_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["via3", "met4", "via4", "met5"]
-reason = "metal-only change on spare cells; only met1 to met3 and their vias may change, and via3, met4, via4 and met5 keep their masks"
+layers = ["via4", "met5"]
+reason = "metal-only change on spare cells; met1 to met4 and the vias up to via3 may change, and via4 and met5 keep their masks, since the strip under the engines leaves the change's nets no room on met1 to met3 alone"
 
 # No cell added: the change is made of spare cells that the base placed
 [[goal]]
