@@ -56,6 +56,32 @@ proc clock_input {cell} {
     return $input
 }
 
+# Tell whether a clock path runs through a net that this round changed
+# Such a net, split or buffered by the slew repair above, has no extracted
+# wire until the next round, so the arrivals below it read early. A net
+# counts as changed when the slew repair lists it or when it joins a cell
+# that this round added (one missing from the masters noted at its start).
+# Starts at a pin's own net and walks up to the clock's port.
+proc path_changed {pin} {
+    while {[llength $pin] == 1} {
+        set net [get_nets -of_objects $pin]
+        if {[dict exists $::clock_eco_changed [string map {\\ ""} [get_full_name $net]]]} {
+            return 1
+        }
+        foreach other [get_pins -of_objects $net] {
+            if {![dict exists $::clock_eco_known [get_full_name [get_cells -of_objects $other]]]} {
+                return 1
+            }
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            return 0
+        }
+        set pin [clock_input [get_full_name [get_cells -of_objects $driver]]]
+    }
+    return 0
+}
+
 # Sum the delay cells that can go on a sink's clock path
 proc path_delay {pin} {
     global removable
@@ -78,6 +104,24 @@ proc path_delay {pin} {
 # The ring clock's tree is balanced as one with the engines' ring_clk pins,
 # as the core clock's is with their clk pins. The clocks share no buffer,
 # so an edit on one tree leaves the other's timing as extracted.
+set ::clock_eco_changed {}
+foreach name $::clock_eco_nets {
+    dict set ::clock_eco_changed [string map {\\ ""} $name] 1
+}
+set ::clock_eco_known {}
+foreach name [dict keys $::masters] {
+    dict set ::clock_eco_known [string map {\\ ""} $name] 1
+}
+
+# Round 2 balances clk once more, to round 1's target
+# Round 1 leaves the groups behind nets that its slew repair changed (below)
+# to round 2, which reads them extracted. Round 1 writes its targets here.
+set targets_file $build_dir/5_3_eco_clock_targets.txt
+if {$round == 1} {
+    file delete $targets_file
+} elseif {$round == 2} {
+    set ::clock_eco_clocks [lsort -unique [concat $::clock_eco_clocks clk]]
+}
 foreach clock_name $::clock_eco_clocks {
 
     # Read the engine's latency from its slow-corner view
@@ -104,9 +148,12 @@ foreach clock_name $::clock_eco_clocks {
     foreach sram [get_cells -filter "ref_name=~sky130_sram_*"] {
         lappend clock_sinks [get_pins [get_full_name $sram]/clk0] [get_pins [get_full_name $sram]/clk1]
     }
-    # Spare registers are left out: nothing times against them, and a far
+    # Spare registers set no target: nothing times against them, and a far
     # spare's own leaf set the target of release 1.3's first such build, which
-    # then delayed 615 groups by 639 cells.
+    # then delayed 615 groups by 639 cells. A group of spares alone is still
+    # delayed up to the target like any other, so that a later change that
+    # uses a spare register finds it balanced: left alone, the far spares'
+    # branch reached its registers 2 ns before the latest sink at ss.
     set sink_arrivals {}
     set spare_sinks {}
     foreach pin $clock_sinks {
@@ -115,7 +162,6 @@ foreach clock_name $::clock_eco_clocks {
         }
         if {[string match "spare_*" [get_full_name [get_cells -of_objects $pin]]]} {
             dict set spare_sinks [get_full_name $pin] 1
-            continue
         }
         if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq $clock_name} {
             dict set sink_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
@@ -133,7 +179,7 @@ foreach clock_name $::clock_eco_clocks {
         if {![dict exists $groups $cell]} {
             dict set groups $cell {}
             foreach load [get_pins -of_objects $net -filter "direction==input"] {
-                if {![dict exists $sink_arrivals [get_full_name $load]] && ![dict exists $spare_sinks [get_full_name $load]]} {
+                if {![dict exists $sink_arrivals [get_full_name $load]]} {
                     dict set groups $cell mixed
                     incr mixed
                     break
@@ -144,9 +190,27 @@ foreach clock_name $::clock_eco_clocks {
             dict lappend groups $cell $name
         }
     }
+    # A group or engine whose clock path this round's slew repair changed is
+    # left to the next round: on release 1.3's record build, a group behind a
+    # split clock-gate net got three delay cells here that it did not need
+    # and ended 0.57 ns after the target, and an input register's group four,
+    # which set clk insertion at 6.556 ns and the input ports' skew at
+    # 0.562 ns at ss. Such a group sets no floor, gets no delay and loses none.
+    set stale {}
+    set stale_sinks {}
+    set spare_groups {}
     dict for {cell sinks} $groups {
+        if {$sinks ne "mixed" && [path_changed [get_pins [lindex $sinks 0]]]} {
+            dict set stale $cell 1
+            foreach sink $sinks {
+                dict set stale_sinks $sink 1
+            }
+        }
         if {$sinks ne "mixed"} {
             dict set means $cell [expr {[tcl::mathop::+ {*}[lmap sink $sinks {dict get $sink_arrivals $sink}]] / [llength $sinks]}]
+            if {![llength [lmap sink $sinks {expr {[dict exists $spare_sinks $sink] ? [continue] : $sink}}]]} {
+                dict set spare_groups $cell 1
+            }
         }
     }
 
@@ -182,15 +246,34 @@ foreach clock_name $::clock_eco_clocks {
     set engine_floor -1e9
     set top_floor -1e9
     dict for {name mean} $means {
+        if {[string match u_engine_* $name] && [path_changed [get_pins $name]]} {
+            dict set stale $name 1
+        }
+        if {[dict exists $stale $name]} {
+            continue
+        }
         if {[string match u_engine_* $name]} {
             set chain [engine_chain [get_pins $name]]
             dict set engine_chains $name $chain
             set engine_floor [expr {max($engine_floor, $mean - [tcl::mathop::+ 0.0 {*}[lmap cell $chain {cell_delay $cell}]])}]
-        } else {
+        } elseif {![dict exists $spare_groups $name]} {
             set top_floor [expr {max($top_floor, $mean - [path_delay [clock_input $name]])}]
         }
     }
     set clock_target [expr {max($engine_floor, $top_floor - ($engine_high - $engine_low) / 2)}]
+    if {$round == 1} {
+        set file [open $targets_file a]
+        puts $file "$clock_name $clock_target"
+        close $file
+    } elseif {$clock_name eq "clk"} {
+        set file [open $targets_file]
+        set targets [read $file]
+        close $file
+        if {![dict exists $targets clk]} {
+            error "clock eco: no clk target from round 1 in $targets_file"
+        }
+        set clock_target [dict get $targets clk]
+    }
 
     # Shorten delay chains that hold subtrees late
     # A chain starts at a delay cell that no single-load delay cell drives.
@@ -210,7 +293,11 @@ foreach clock_name $::clock_eco_clocks {
             && [llength [get_pins -of_objects $input_net -filter "direction==input"]] == 1} {
             continue
         }
-        lappend heads [list $cell [lmap pin [registers_below [get_cells $cell]] {get_full_name $pin}]]
+        set below [lmap pin [registers_below [get_cells $cell]] {get_full_name $pin}]
+        if {[llength [lmap sink $below {expr {[dict exists $stale_sinks $sink] ? $sink : [continue]}}]]} {
+            continue
+        }
+        lappend heads [list $cell $below]
     }
     set saved_at {}
     set removed {}
@@ -254,6 +341,9 @@ foreach clock_name $::clock_eco_clocks {
 
     # Shorten the chains ahead of the engines the same way
     dict for {name chain} $engine_chains {
+        if {[dict exists $stale $name]} {
+            continue
+        }
         set saved 0.0
         foreach cell $chain {
             set delay [cell_delay $cell]
@@ -292,6 +382,9 @@ foreach clock_name $::clock_eco_clocks {
     set added 0
     set predicted {}
     dict for {name mean} $means {
+        if {[dict exists $stale $name]} {
+            continue
+        }
         set count [expr {$clock_target - $mean > 0.1 ? max(1, round(($clock_target - $mean) / $step)) : 0}]
         lappend predicted [expr {$mean + $count * $step}]
         if {!$count} {
@@ -325,4 +418,5 @@ foreach clock_name $::clock_eco_clocks {
         [dict size $means] [tcl::mathfunc::min {*}$means_after_removal] [tcl::mathfunc::max {*}$means_after_removal] [llength $removed]]
     puts [format "clock eco: $clock_name: %d delayed by %d cells, predicted from %.3f to %.3f ns, %d drivers with other loads left" \
         $delayed $added [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted] $mixed]
+    puts "clock eco: $clock_name: [dict size $stale] groups and engines behind nets changed in this round left as they are: [lsort [dict keys $stale]]"
 }
