@@ -195,7 +195,11 @@ foreach clock_name $::clock_eco_clocks {
     # split clock-gate net got three delay cells here that it did not need
     # and ended 0.57 ns after the target, and an input register's group four,
     # which set clk insertion at 6.556 ns and the input ports' skew at
-    # 0.562 ns at ss. Such a group sets no floor, gets no delay and loses none.
+    # 0.562 ns at ss. Such a group gets no delay. It still sets a floor,
+    # since it reads early and so can only set it too low, and a chain above
+    # it may still lose cells (below): left out of both on the record build,
+    # the south region's latest group, below a clock gate whose net round 2
+    # buffered again, ended 1.4 ns after the target.
     set stale {}
     set stale_sinks {}
     set spare_groups {}
@@ -249,9 +253,6 @@ foreach clock_name $::clock_eco_clocks {
         if {[string match u_engine_* $name] && [path_changed [get_pins $name]]} {
             dict set stale $name 1
         }
-        if {[dict exists $stale $name]} {
-            continue
-        }
         if {[string match u_engine_* $name]} {
             set chain [engine_chain [get_pins $name]]
             dict set engine_chains $name $chain
@@ -293,11 +294,11 @@ foreach clock_name $::clock_eco_clocks {
             && [llength [get_pins -of_objects $input_net -filter "direction==input"]] == 1} {
             continue
         }
-        set below [lmap pin [registers_below [get_cells $cell]] {get_full_name $pin}]
-        if {[llength [lmap sink $below {expr {[dict exists $stale_sinks $sink] ? $sink : [continue]}}]]} {
-            continue
-        }
-        lappend heads [list $cell $below]
+        # A group left to the next round still counts here: it reads early,
+        # so the chain keeps more cells than its extracted wire would need,
+        # never fewer. On the record build, skipping such chains kept two
+        # delay cells (0.55 ns) above the south region's latest group.
+        lappend heads [list $cell [lmap pin [registers_below [get_cells $cell]] {get_full_name $pin}]]
     }
     set saved_at {}
     set removed {}
