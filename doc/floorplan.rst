@@ -174,7 +174,7 @@ dfrtp_1              1      A register with asynchronous reset
 
 Each level gets about 1% of its own placed cells as spares: the number of clusters is that share of the cells placed at that point, divided by 15 and rounded. The clusters are shared out over squares of 100 um by the number of cells that each square holds, with largest remainders, so a square with twice the logic gets twice the spares. A square with several clusters is cut into strips of equal cell count along x, and each cluster goes to the logic cell nearest its strip's centroid, so it lands among placed logic and not in a macro's keep-out or a channel. Detailed placement then legalizes the cluster around that point. Nothing places a cluster by typed coordinates, and a change takes whichever spares lie nearest to its logic.
 
-Two tie cells serve each cluster. The gates' inputs and the register's data are tied low, the register's reset is tied high, and every output is left open. The gates, the tie cells and the tie nets are ``dont_touch``, so repair neither sizes nor removes them. The register is left free, because its clock pin is on the core clock and the tree builder must connect it to a leaf. A change can then use the register with no change to the tree. The cost is the clock power of its leaf. The tree stage hangs a spare register on the nearest built leaf of its region when a free (ungated) register of that region stands within 60 um of it. The spares farther out get a branch of their own in their region, with a leaf beside each, and the balance of the tree leaves branches of spare registers alone out of its targets, since nothing times against a spare (``flow/btag_top/cts.tcl``, and ``flow/btag_top/clock_eco.tcl`` after routing). On the first record build of release 1.3 every spare joined a built leaf, and four top spares that hung 137 to 517 um from theirs broke the 150 ps clock slew limit at tt. On the second, 17 of the top's 26 spare registers got leaves of their own among the region's other leaves, and their leaves stretched the mids they joined, which raised ``clk`` insertion to 6.335 ns (closure record, Fifth pass). The engine's tree (``flow/btag_engine/cts.tcl``) hangs all ten of its spare registers on built leaves, without the distance rule, and its clock pins stayed within the limit on the record build. The cells are named ``spare_NN_KIND_I`` and the ties ``spare_NN_tie_a`` and ``_b``, and ``build/LEVEL/reports/spares.txt`` lists each cluster's place and the cell count of its square.
+Two tie cells serve each cluster. The gates' inputs and the register's data are tied low, the register's reset is tied high, and every output is left open. The gates, the tie cells and the tie nets are ``dont_touch``, so repair neither sizes nor removes them. The register is left free, because its clock pin is on the core clock and the tree builder must connect it to a leaf. A change can then use the register with no change to the tree. The cost is the clock power of its leaf. The tree stage hangs a spare register on the nearest built leaf of its region when a free (ungated) register of that region stands within 60 um of it. The spares farther out get a branch of their own in their region, with a leaf beside each. The balance of the tree stage leaves branches of spare registers alone out of its targets, since nothing times against a spare (``flow/btag_top/cts.tcl``). The balance after routing (``flow/btag_top/clock_eco.tcl``) delays a group of spare registers up to its target like any other group but lets none of them set it, so that a change that takes a spare register finds it balanced: left out of that balance too, the far spares' branch reached its registers 2 ns before the latest sink at ss (closure record, Sixth pass). On the first record build of release 1.3 every spare joined a built leaf, and four top spares that hung 137 to 517 um from theirs broke the 150 ps clock slew limit at tt. On the second, 17 of the top's 26 spare registers got leaves of their own among the region's other leaves, and their leaves stretched the mids they joined, which raised ``clk`` insertion to 6.335 ns (closure record, Fifth pass). The engine's tree (``flow/btag_engine/cts.tcl``) hangs all ten of its spare registers on built leaves, without the distance rule, and its clock pins stayed within the limit on the record build. The cells are named ``spare_NN_KIND_I`` and the ties ``spare_NN_tie_a`` and ``_b``, and ``build/LEVEL/reports/spares.txt`` lists each cluster's place and the cell count of its square.
 
 ===========  ==========================  ========  ===========  =====
 Level        Cells placed at that point  Clusters  Spare cells  Share

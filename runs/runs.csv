@@ -29,3 +29,7 @@ release 1.3 record build change,btag_top_eco,6_final (SIGNOFF FAIL: slack; elect
 release 1.3 record build top from its tree stage (far spare registers on own leaves),btag_top,6_final (SIGNOFF PASS after --record; flat clk insertion 6.335 ns over 6.0 ns; bus plan 2 hold-side rows),db50580,0.209 (flat),0.000,0.050 (ff),0,0,486619 (cells),46.2% placed; 48.3% final; densest final 95.5%,closure.rst
 release 1.3 change with other nets held as special wiring (trials; dropped),btag_top_eco,2_route (trials on the Fourth pass's base top),db50580,not run,not run,not run,not run,318 to 8289 router markers,not recorded,closure.rst
 release 1.3 record build change of the Fifth pass,btag_top_eco,6_final (SIGNOFF OPEN: electrical; antenna; frozen layers; record),db50580,0.192,0.000,0.050 (ff),0,0 router markers,486619 (cells),122 unchanged nets moved on via3 to met5; 0 cells added,closure.rst
+release 1.3 change on met1 to met4 (trials on the Fifth pass's top),btag_top_eco,2_route (3 trials outside the build),db50580,not run,not run,not run,not run,0 router markers (27010 with jumper repair; stopped),not recorded,253 to 266 pins over the slew limit; 13 to 17 antenna nets,closure.rst
+release 1.3 record build top from its tree stage (far spares on their own branch),btag_top,6_final (SIGNOFF FAIL: clocks (input port skew); flat clk insertion 6.556 ns and skew 2.092 ns),db50580,0.327,0.000,0.050 (ff),0,0,479394 (cells),bus plan passes,closure.rst
+release 1.3 record build change on met1 to met4,btag_top_eco,6_final (SIGNOFF FAIL: clocks; record; open: electrical; antenna; frozen via4 and met5),db50580,0.302,0.000,0.050 (ff),0,0 router markers,479394 (cells),7 unchanged nets moved on via4 and met5; 0 cells added,closure.rst
+release 1.3 record build top with the post-route balance of commit 32234d4,btag_top,6_final (SIGNOFF PASS in its --record run; flat clk insertion 6.754 ns and skew 1.612 ns),db50580,0.315,0.000,0.055 (ff),0,0,471750 (cells),round 2 left 28 groups below one clock gate,closure.rst

@@ -6,7 +6,7 @@ Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor 
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-Release 1.2 is the signed-off release, and the table below gives its figures. Release 1.3 is in progress: both levels now carry spare cells, and the two-track tag rule is made as a metal-only change of the top. On the release 1.3 record build the engine and the base top give SIGNOFF PASS, after `--record`. The base top fails two of the project's checks: `clk` insertion at ss is 6.335 ns against 6.0 ns, and two rows of the bus plan miss their hold side by up to 0.025 ns. The metal-only change meets timing on every slot, but its sign-off is not complete (below), and its route changes via3 to met5 on 122 unchanged nets. `signoff/pending` lists each open item with its cause (closure record, Fifth pass).
+Release 1.2 is the signed-off release, and the table below gives its figures. Release 1.3 is in progress: both levels now carry spare cells, and the two-track tag rule is made as a metal-only change of the top. On the release 1.3 record build the engine gives SIGNOFF PASS after `--record`, and the base top SIGNOFF PASS in its `--record` run. The base top fails the project's flat timing on `clk` at ss: 6.242 ns of insertion against 6.0 ns and 1.072 ns of skew against 0.7 ns. The metal-only change meets timing on every slot, but its sign-off is not complete (below). `signoff/pending` lists each open item with its cause (closure record, Sixth pass).
 
 ## Outline
 
@@ -85,7 +85,7 @@ Closed: the specification, the reference model, the RTL at full size, the testbe
 
 Weaknesses that stay listed:
 
-- Release 1.3's base top fails the project's `clk` insertion limit and two hold-side rows of the bus plan, and its metal-only change is not closed (Release 1.3, in progress).
+- Release 1.3's base top fails the project's `clk` insertion and skew limits in flat timing, and its metal-only change is not closed (Release 1.3, in progress).
 - The spare registers are clocked: the engine's tree carries 7 more ungated leaves and 12 more delay cells than in release 1.2. Its power rose from 6.20 to 6.55 mW, 0.30 mW of that in the clock tree.
 
 - The release 1.2 build's `make signoff` from an empty folder failed the top's `record` check on the exception coverage that the release changed (the antenna diodes on the reset nets, 31 more endpoints for each of the two exceptions on the reset ports in the functional mode). The top signs off on that build after the figure was recorded, and no `make signoff` from an empty folder was run at the recording commit or later; their flow inputs equal those of the release build's commit.
@@ -96,17 +96,16 @@ Weaknesses that stay listed:
 
 ## Release 1.3, in progress
 
-Built so far, on the release 1.3 record build (both levels from an empty build folder, `THREADS=8`; then the top from its tree stage and its change with the flow of commit b81087e, whose change script then differed in comments only; closure record, Fourth and Fifth passes):
+Built so far, on the release 1.3 record build (both levels from an empty build folder, `THREADS=8`; then the top from its tree stage and its post-route rounds, and the change; closure record, Fourth to Sixth passes):
 
-- Spare cells in both levels: 150 in 10 clusters in the engine, 390 in 26 clusters in the top, about 1% of each level's placed cells, placed by query and legalized at placement (floorplan document, Spare cells). The levels stay within their utilization targets placed (engine 50.4%, top 46.2%). A spare register far from the free registers of its region gets a leaf of its own.
+- Spare cells in both levels: 150 in 10 clusters in the engine, 390 in 26 clusters in the top, about 1% of each level's placed cells, placed by query and legalized at placement (floorplan document, Spare cells). The levels stay within their utilization targets placed (engine 50.4%, top 46.2%). A spare register far from the free registers of its region gets a leaf on a branch of its own, and the post-route balance delays the spare registers' groups to its target.
 - The engine's south-edge square packs to 85.4% on the final layout instead of 97.2%. The port buffers now go in at placement, and the tree's delay cells are spread.
 - Engine sign-off: SIGNOFF PASS (28 checks) after `--record`. Setup is +0.866 ns, hold +0.059 ns at ff, and power 6.55 mW.
-- Top sign-off: SIGNOFF PASS (31 checks) after `--record` (`runs/signoff_btag_top_1_3.txt`). Flat setup is +0.209 ns, hold +0.050 ns at ff, and power 123.3 mW. Two project checks fail on it: `clk` insertion is 6.335 ns at ss against 6.0 ns, and the bus plan's load bus into two engines misses its hold side by 0.018 and 0.025 ns. The far spare registers' leaves stretched the mids they joined, and the balance delayed every other branch. The flow now gives them a branch of their own; a trial of the tree stage brought the south region's target from 6.077 to 5.639 ns, but the top has not been built with it (closure record, Fifth pass).
-- `make handoff` on that build ran no flow stage and wrote all 22 views, the top's from the change, which is not signed off.
+- Top sign-off, on the top of commit fd7fb14: SIGNOFF PASS (30 checks) in its `--record` run (`runs/signoff_btag_top_1_3.txt`). Setup is +0.318 ns, hold +0.051 ns at ff, and power 116.8 mW. The bus plan passes. Flat timing fails `clk` at ss: 6.242 ns of insertion against 6.0 ns and 1.072 ns of skew against 0.7 ns, both at the groups below the clock gate `u_track_pipeline.g_gate[10]`, whose output net the post-route slew repair splits in round 1 and buffers again in round 2, so that no balance round reads them extracted (`runs/flat_timing_summary_1_3.txt`; closure record, Sixth pass).
 - The change's patch, bench and faults on the patched copy: bench, coverage (100%), mutants (28 of 30, 18 of 20) and three tag-rule faults pass. CI runs the copy's lock, design and bench checks.
-- The change's layout: 42 spare gates from 6 clusters rewired, in three forms, 114 nets changed, no cell added, removed, moved or resized, and no routing marker. Its sign-off gives SIGNOFF OPEN: 29 checks pass, equivalence with the patched RTL's synthesis, setup, DRC and LVS among them (`runs/signoff_btag_top_eco_1_3.txt`). Open: slew and load on 328 pins at ss (worst 3.472 ns), antennas on 10 nets, the held layers (163 changes on via3, 169 on met4, 9 on via4 and 10 on met5) and the record. `make check-eco-paths` passes, with +1.035 ns or more of setup on every slot (`runs/eco_paths.txt`).
+- The change's layout, last run on the top of commit a5bb5d9 with the script of commit b6b7f9c: 42 spare gates from 6 clusters rewired, in three forms, 114 nets changed, no cell added, removed, moved or resized, and no routing marker. The changed nets use met1 to met4; via4 and met5 are held. Its sign-off gives SIGNOFF FAIL, not signed off: 28 checks pass, equivalence with the patched RTL's synthesis, setup (+0.302 ns), DRC and LVS among them (`runs/signoff_btag_top_eco_1_3.txt`). Open: slew on 203 pins and load on 4 at ss (worst 1.997 ns), antennas on 10 nets, 7 changes each on via4 and met5 where the router moved unchanged nets, and that base's input port skew. `make check-eco-paths` passes, with +2.237 ns or more of setup on every slot (`runs/eco_paths.txt`).
 
-Not yet done for release 1.3: the top's build from its tree stage with the far spares' own branch, a route of the change that meets the slew, load and antenna limits and holds via3 to met5, the record of the change, and a release build from an empty folder.
+Not yet done for release 1.3: a base top that meets the `clk` insertion and skew limits in flat timing, the change on that top with its record, a route of the change that meets the slew, load and antenna limits and holds via4 and met5, and a release build from an empty folder.
 
 ## Releases
 
