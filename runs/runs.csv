@@ -33,3 +33,5 @@ release 1.3 change on met1 to met4 (trials on the Fifth pass's top),btag_top_eco
 release 1.3 record build top from its tree stage (far spares on their own branch),btag_top,6_final (SIGNOFF FAIL: clocks (input port skew); flat clk insertion 6.556 ns and skew 2.092 ns),db50580,0.327,0.000,0.050 (ff),0,0,479394 (cells),bus plan passes,closure.rst
 release 1.3 record build change on met1 to met4,btag_top_eco,6_final (SIGNOFF FAIL: clocks; record; open: electrical; antenna; frozen via4 and met5),db50580,0.302,0.000,0.050 (ff),0,0 router markers,479394 (cells),7 unchanged nets moved on via4 and met5; 0 cells added,closure.rst
 release 1.3 record build top with the post-route balance of commit 32234d4,btag_top,6_final (SIGNOFF PASS in its --record run; flat clk insertion 6.754 ns and skew 1.612 ns),db50580,0.315,0.000,0.055 (ff),0,0,471750 (cells),round 2 left 28 groups below one clock gate,closure.rst
+release 1.3 record build top with the post-route balance of commit fd7fb14,btag_top,6_final (SIGNOFF PASS after --record; flat clk insertion 6.242 ns and skew 1.072 ns at ss),db50580,0.318,0.000,0.051 (ff),0,0,473060 (cells),bus plan passes,closure.rst
+release 1.3 record build change on the top of commit fd7fb14,btag_top_eco,6_final (SIGNOFF OPEN: electrical; antenna; frozen via4 and met5),db50580,0.293,0.000,0.051 (ff),0,0 router markers,473060 (cells),4 unchanged nets moved on via4 and met5; 0 cells added,closure.rst

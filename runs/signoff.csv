@@ -34,16 +34,16 @@ btag_top,wire_length_um,2.53742e+06
 btag_top_eco,bench_cycles,9594
 btag_top_eco,bench_decision_latency,13
 btag_top_eco,bench_tracks_per_cycle,1
-btag_top_eco,cell_area_um2,479394
+btag_top_eco,cell_area_um2,473062
 btag_top_eco,core_area_um2,5.8598e+06
 btag_top_eco,die_area_um2,6.0384e+06
 btag_top_eco,excepted_endpoints,5900
 btag_top_eco,exceptions,11
-btag_top_eco,hold_slack_ns,0.050473
+btag_top_eco,hold_slack_ns,0.050918
 btag_top_eco,max_delays_ns,78.75
 btag_top_eco,period_ns,12.5
-btag_top_eco,power_mw,119.846
-btag_top_eco,setup_slack_ns,0.302414
+btag_top_eco,power_mw,116.85
+btag_top_eco,setup_slack_ns,0.292539
 btag_top_eco,synth_cells,38639
 btag_top_eco,timed_endpoints,29648
-btag_top_eco,wire_length_um,2.56795e+06
+btag_top_eco,wire_length_um,2.56078e+06
