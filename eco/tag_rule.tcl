@@ -220,11 +220,13 @@ set held_layers {via4 met5}
 set upper_layers {via3 met4 via4 met5}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-proc wire_layers {wire} {
+# Each shape of a wire as {layer via_top x0 y0 x1 y1}: a via's layer is its
+# cut and via_top the metal above it, a wire's via_top is empty
+proc wire_shapes {wire} {
     global path path_shape
+    set shapes {}
     set walk [odb::dbWirePathItr]
     $walk begin $wire
-    set layers {}
     while {[$walk getNextPath $path]} {
         while {[$walk getNextShape $path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $path_shape]
@@ -233,11 +235,24 @@ proc wire_layers {wire} {
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                dict set layers [[$via getTopLayer] getName] 1
-                dict set layers [[[$via getTopLayer] getLowerLayer] getName] 1
+                set top [[$via getTopLayer] getName]
+                set layer [[[$via getTopLayer] getLowerLayer] getName]
             } else {
-                dict set layers [[$shape getTechLayer] getName] 1
+                set top ""
+                set layer [[$shape getTechLayer] getName]
             }
+            lappend shapes [list $layer $top [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+# The layers that a wire uses, a via's metal above it included
+proc wire_layers {wire} {
+    set layers {}
+    foreach shape [wire_shapes $wire] {
+        dict set layers [lindex $shape 0] 1
+        if {[lindex $shape 1] ne ""} {
+            dict set layers [lindex $shape 1] 1
         }
     }
     return [dict keys $layers]
@@ -423,25 +438,12 @@ global_route -end_incremental -allow_congestion -verbose
 # done. Each unchanged net's shapes on via3 to met5 are kept here, so that
 # the nets it moves there can be named afterwards, layer by layer.
 proc held_shapes {wire} {
-    global path path_shape upper_layers
+    global upper_layers
     set shapes {}
-    set walk [odb::dbWirePathItr]
-    $walk begin $wire
-    while {[$walk getNextPath $path]} {
-        while {[$walk getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layer [[[$via getTopLayer] getLowerLayer] getName]
-            } else {
-                set layer [[$shape getTechLayer] getName]
-            }
-            if {$layer in $upper_layers} {
-                lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-            }
+    foreach shape [wire_shapes $wire] {
+        lassign $shape layer top x0 y0 x1 y1
+        if {$layer in $upper_layers} {
+            lappend shapes "$layer $x0 $y0 $x1 $y1"
         }
     }
     return [lsort $shapes]
