@@ -167,6 +167,20 @@ foreach violation $violations {
             continue
         }
         set input_net [[$db_inst findITerm A] getNet]
+        # The copies hang on the driver's input net. Where a cell weaker
+        # than a clkbuf_16 drives that net, they stand beside the driver, so
+        # that the weak cell drives no long wire: on release 1.3's record
+        # build, copies halfway to their loads put 1,000 um of wire on a
+        # clock gate's output (0.24 pF, 1.07 ns of slew), and the groups
+        # below it ended 0.9 ns after the rest. A trial of round 1 with the
+        # copies beside the driver left no register later than 5.98 ns.
+        set beside 0
+        foreach input_iterm [$input_net getITerms] {
+            if {[$input_iterm isOutputSignal]
+                && [[[$input_iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+                set beside 1
+            }
+        }
         set copies 0
         foreach entry $loads {
             lassign $entry distance iterm lx ly
@@ -179,7 +193,11 @@ foreach violation $violations {
             if {$copy eq "NULL"} {
                 error "eco: cannot create $name"
             }
-            $copy setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+            if {$beside} {
+                $copy setLocation $dx $dy
+            } else {
+                $copy setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+            }
             $copy setPlacementStatus PLACED
             [$copy findITerm A] connect $input_net
             set copy_net [odb::dbNet_create $block ${name}_net]
@@ -197,7 +215,7 @@ foreach violation $violations {
             incr copies
         }
         lappend ::clock_eco_nets [$db_net getName] [$input_net getName]
-        puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, $copies of [llength $loads] loads split to copies halfway"
+        puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, $copies of [llength $loads] loads split to copies [expr {$beside ? {beside it} : {halfway}}]"
         incr split
     } elseif {[regexp {__sdlclkp_} $final_master]} {
         # A clock gate drives its loads through a clkbuf_16 beside it
