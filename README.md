@@ -101,7 +101,7 @@ Built so far, on the release 1.3 record build (both levels from an empty build f
 - Spare cells in both levels: 150 in 10 clusters in the engine, 390 in 26 clusters in the top, about 1% of each level's placed cells, placed by query and legalized at placement (floorplan document, Spare cells). The levels stay within their utilization targets placed (engine 50.4%, top 46.2%). A spare register far from the free registers of its region gets a leaf on a branch of its own, and the post-route balance delays the spare registers' groups to its target.
 - The engine's south-edge square packs to 85.4% on the final layout instead of 97.2%. The port buffers now go in at placement, and the tree's delay cells are spread.
 - Engine sign-off: SIGNOFF PASS (28 checks) after `--record`. Setup is +0.866 ns, hold +0.059 ns at ff, and power 6.55 mW.
-- Top sign-off, on the top of commit fd7fb14: SIGNOFF PASS (31 checks) after `--record` (`runs/signoff_btag_top_1_3.txt`). Setup is +0.318 ns, hold +0.051 ns at ff, and power 116.8 mW. The bus plan passes. Flat timing fails `clk` at ss: 6.242 ns of insertion against 6.0 ns and 1.072 ns of skew against 0.7 ns, both at the groups below the clock gate `u_track_pipeline.g_gate[10]`: the post-route slew repair splits the clkbuf_16 behind the gate and hangs its copies, 500 um away, on the gate's own output, so that the gate drives 0.24 pF with 1.07 ns of slew until round 2 buffers it, and no balance round reads those groups extracted (`runs/flat_timing_summary_1_3.txt`; closure record, Sixth pass).
+- Top sign-off, on the top of commit fd7fb14: SIGNOFF PASS (31 checks) after `--record` (`runs/signoff_btag_top_1_3.txt`). Setup is +0.318 ns, hold +0.051 ns at ff, and power 116.8 mW. The bus plan passes. Flat timing fails `clk` at ss: 6.242 ns of insertion against 6.0 ns and 1.072 ns of skew against 0.7 ns, both at the groups below the clock gate `u_track_pipeline.g_gate[10]`: the post-route slew repair splits the clkbuf_16 behind the gate and hangs its copies, 500 um away, on the gate's own output, so that the gate drives 0.24 pF with 1.07 ns of slew until round 2 buffers it, and no balance round reads those groups extracted (`runs/flat_timing_summary_1_3.txt`; closure record, Sixth pass). The split now places such copies beside the buffer (commit 7399985); a trial of round 1 with it left no register later than 5.98 ns at ss, but no top has been built and signed off with it yet.
 - The change's patch, bench and faults on the patched copy: bench, coverage (100%), mutants (28 of 30, 18 of 20) and three tag-rule faults pass. CI runs the copy's lock, design and bench checks.
 - The change's layout, on the top of commit fd7fb14 with the script of commit b6b7f9c: 42 spare gates from 6 clusters rewired, in three forms, 114 nets changed, no cell added, removed, moved or resized, and no routing marker. The changed nets use met1 to met4; via4 and met5 are held. Its sign-off gives SIGNOFF OPEN, not signed off: 29 checks pass, equivalence with the patched RTL's synthesis, setup (+0.293 ns), clocks, DRC and LVS among them, and its figures are recorded (`runs/signoff_btag_top_eco_1_3.txt`). Open: slew on 219 pins and load on 9 at ss (worst 2.016 ns), antennas on 10 nets, and 4 changes each on via4 and met5 where the router moved unchanged nets. `make check-eco-paths` passes, with +2.102 ns or more of setup on every slot (`runs/eco_paths.txt`), and every other project check passes on the change's layout except flat timing, which fails only the base's `clk` at ss.
 
