@@ -68,7 +68,7 @@ Release 1.3 is not yet released. Its base carries spare cells in both levels, an
 * Cells: 150 spare cells in each engine and 390 in the top, at fixed places. No cell moves between the base and the change.
 * Masks: the change rewires spare cells, so the base layers, with every cell and filler, stay the same. The metal fill of met1 to met3 is drawn again around the new wires. The strip under the engines leaves the change's nets no room on met1 to met3 alone, so the change uses met1 to met4 and the vias up to via3, and holds via4 and met5. On the last run of the change the router still moved 4 unchanged nets onto new met4-to-met5 vias, so via4 and met5 each changed in 4 places, and that hold is not met yet.
 * Views: the top's views in the hand-off come from the change. The engine's views are those of its base, which changed from release 1.2 with its spares, its port buffers and its clock tree.
-* Timing: on the latest base top, flat setup is +0.316 ns at ss and hold +0.055 ns at ff, and ``clk`` has 5.845 ns of insertion and 0.676 ns of skew at ss, within the limits of 6.0 ns and 0.7 ns; that top's sign-off is not yet complete. The last run of the change kept setup at +0.293 ns and every slot's new path at +2.102 ns or more, but its new nets break the slew limit and the antenna rule, which is open.
+* Timing: on the latest base top, flat setup is +0.316 ns at ss and hold +0.055 ns at ff, and ``clk`` has 5.845 ns of insertion and 0.676 ns of skew at ss, within the limits of 6.0 ns and 0.7 ns, and that top gives SIGNOFF PASS. The last run of the change kept setup at +0.293 ns and every slot's new path at +2.102 ns or more, but its new nets break the slew limit and the antenna rule, which is open.
 
 Hand-off views
 --------------

@@ -35,4 +35,4 @@ release 1.3 record build change on met1 to met4,btag_top_eco,6_final (SIGNOFF FA
 release 1.3 record build top with the post-route balance of commit 32234d4,btag_top,6_final (SIGNOFF PASS in its --record run; flat clk insertion 6.754 ns and skew 1.612 ns),db50580,0.315,0.000,0.055 (ff),0,0,471750 (cells),round 2 left 28 groups below one clock gate,closure.rst
 release 1.3 record build top with the post-route balance of commit fd7fb14,btag_top,6_final (SIGNOFF PASS after --record; flat clk insertion 6.242 ns and skew 1.072 ns at ss),db50580,0.318,0.000,0.051 (ff),0,0,473060 (cells),bus plan passes,closure.rst
 release 1.3 record build change on the top of commit fd7fb14,btag_top_eco,6_final (SIGNOFF OPEN: electrical; antenna; frozen via4 and met5),db50580,0.293,0.000,0.051 (ff),0,0 router markers,473060 (cells),4 unchanged nets moved on via4 and met5; 0 cells added,closure.rst
-release 1.3 record build top with the post-route split of commit 7399985,btag_top,6_final (flat timing and bus plan pass; sign-off not finished),db50580,0.316 (flat),0.000,0.055 (ff),0,0,not recorded,flat clk 5.845 ns insertion and 0.676 ns skew at ss,closure.rst
+release 1.3 record build top with the post-route split of commit 7399985,btag_top,6_final (SIGNOFF PASS in its --record run; flat timing and bus plan pass),db50580,0.316 (flat),0.000,0.055 (ff),0,0,471860 (cells),flat clk 5.845 ns insertion and 0.676 ns skew at ss,closure.rst

@@ -6,7 +6,7 @@ Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor 
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-Release 1.2 is the signed-off release, and the table below gives its figures. Release 1.3 is in progress: both levels now carry spare cells, and the two-track tag rule is made as a metal-only change of the top. On the release 1.3 record build the engine and the base top give SIGNOFF PASS after `--record`. The latest base top passes the project's flat timing (`clk` at 5.845 ns of insertion and 0.676 ns of skew at ss), but its sign-off had not finished. The metal-only change meets timing on every slot, but its sign-off is not complete (below). `signoff/pending` lists each open item with its cause (closure record, Sixth pass).
+Release 1.2 is the signed-off release, and the table below gives its figures. Release 1.3 is in progress: both levels now carry spare cells, and the two-track tag rule is made as a metal-only change of the top. On the release 1.3 record build the engine and the base top give SIGNOFF PASS after `--record`. The latest base top gives SIGNOFF PASS in its `--record` run and passes the project's flat timing (`clk` at 5.845 ns of insertion and 0.676 ns of skew at ss). The metal-only change meets timing on every slot, but its sign-off is not complete (below). `signoff/pending` lists each open item with its cause (closure record, Sixth pass).
 
 ## Outline
 
@@ -85,7 +85,7 @@ Closed: the specification, the reference model, the RTL at full size, the testbe
 
 Weaknesses that stay listed:
 
-- Release 1.3's latest base top is not yet signed off, and its metal-only change is not closed (Release 1.3, in progress).
+- Release 1.3's metal-only change is not closed, and the latest base top's recorded figures have not been compared by a second sign-off run (Release 1.3, in progress).
 - The spare registers are clocked: the engine's tree carries 7 more ungated leaves and 12 more delay cells than in release 1.2. Its power rose from 6.20 to 6.55 mW, 0.30 mW of that in the clock tree.
 
 - The release 1.2 build's `make signoff` from an empty folder failed the top's `record` check on the exception coverage that the release changed (the antenna diodes on the reset nets, 31 more endpoints for each of the two exceptions on the reset ports in the functional mode). The top signs off on that build after the figure was recorded, and no `make signoff` from an empty folder was run at the recording commit or later; their flow inputs equal those of the release build's commit.
@@ -101,11 +101,11 @@ Built so far, on the release 1.3 record build (both levels from an empty build f
 - Spare cells in both levels: 150 in 10 clusters in the engine, 390 in 26 clusters in the top, about 1% of each level's placed cells, placed by query and legalized at placement (floorplan document, Spare cells). The levels stay within their utilization targets placed (engine 50.4%, top 46.2%). A spare register far from the free registers of its region gets a leaf on a branch of its own, and the post-route balance delays the spare registers' groups to its target.
 - The engine's south-edge square packs to 85.4% on the final layout instead of 97.2%. The port buffers now go in at placement, and the tree's delay cells are spread.
 - Engine sign-off: SIGNOFF PASS (28 checks) after `--record`. Setup is +0.866 ns, hold +0.059 ns at ff, and power 6.55 mW.
-- The top of commit 7399985, from its first post-route round: setup +0.316 ns at ss and hold +0.055 ns at ff, and `make check-flat-timing` passes in both modes at every corner, with `clk` at 5.845 ns of insertion and 0.676 ns of skew at ss (`runs/flat_timing_summary_1_3.txt`). The bus plan passes. Its sign-off had not finished when this was written. The top before it (commit fd7fb14) gave SIGNOFF PASS (31 checks) after `--record` (`runs/signoff_btag_top_1_3.txt`) and failed flat timing at ss (6.242 ns, 1.072 ns of skew): the post-route split hung a clock buffer's copies, 500 um away, on a clock gate's output (closure record, Sixth pass).
+- The top of commit 7399985, from its first post-route round: setup +0.316 ns at ss and hold +0.055 ns at ff, and `make check-flat-timing` passes in both modes at every corner, with `clk` at 5.845 ns of insertion and 0.676 ns of skew at ss (`runs/flat_timing_summary_1_3.txt`). The bus plan passes. Its sign-off gives SIGNOFF PASS (30 checks) in its `--record` run (`runs/signoff_btag_top_1_3.txt`), and power is 116.8 mW. The top before it (commit fd7fb14) gave SIGNOFF PASS (31 checks) after `--record` and failed flat timing at ss (6.242 ns, 1.072 ns of skew): the post-route split hung a clock buffer's copies, 500 um away, on a clock gate's output (closure record, Sixth pass).
 - The change's patch, bench and faults on the patched copy: bench, coverage (100%), mutants (28 of 30, 18 of 20) and three tag-rule faults pass. CI runs the copy's lock, design and bench checks.
 - The change's layout, on the top of commit fd7fb14 with the script of commit b6b7f9c: 42 spare gates from 6 clusters rewired, in three forms, 114 nets changed, no cell added, removed, moved or resized, and no routing marker. The changed nets use met1 to met4; via4 and met5 are held. Its sign-off gives SIGNOFF OPEN, not signed off: 29 checks pass, equivalence with the patched RTL's synthesis, setup (+0.293 ns), clocks, DRC and LVS among them, and its figures are recorded (`runs/signoff_btag_top_eco_1_3.txt`). Open: slew on 219 pins and load on 9 at ss (worst 2.016 ns), antennas on 10 nets, and 4 changes each on via4 and met5 where the router moved unchanged nets. `make check-eco-paths` passes, with +2.102 ns or more of setup on every slot (`runs/eco_paths.txt`), and every other project check passes on the change's layout except flat timing, which fails only the base's `clk` at ss.
 
-Not yet done for release 1.3: the sign-off of the latest base top, the change on it with its checks and record, a route of the change that meets the slew, load and antenna limits and holds via4 and met5, and a release build from an empty folder.
+Not yet done for release 1.3: a sign-off of the latest base top that compares its recorded figures, the project's other checks on it, the change on it with its checks and record, a route of the change that meets the slew, load and antenna limits and holds via4 and met5, and a release build from an empty folder.
 
 ## Releases
 
