@@ -6,7 +6,7 @@ Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor 
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-Release 1.2 is the signed-off release, and the table below gives its figures. Release 1.3 is in progress: both levels now carry spare cells, and the two-track tag rule is made as a metal-only change of the top. On the release 1.3 record build the engine and the base top give SIGNOFF PASS after `--record`. The latest base top gives SIGNOFF PASS in its `--record` run and passes the project's flat timing (`clk` at 5.845 ns of insertion and 0.676 ns of skew at ss). The metal-only change meets timing on every slot, but its sign-off is not complete (below). `signoff/pending` lists each open item with its cause (closure record, Sixth pass).
+Release 1.2 is the signed-off release, and the table below gives its figures. Release 1.3 is in progress: both levels now carry spare cells, and the two-track tag rule is made as a metal-only change of the top. On the release 1.3 record build the engine gives SIGNOFF PASS after `--record`, and the latest base top gives SIGNOFF PASS in its `--record` run and passes the project's flat timing (`clk` at 5.845 ns of insertion and 0.676 ns of skew at ss). The metal-only change meets timing on every slot, but its sign-off is not complete (below). `signoff/pending` lists each open item with its cause (closure record, Sixth pass).
 
 ## Outline
 
