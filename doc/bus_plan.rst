@@ -22,7 +22,7 @@ A cycle count is the number of registers from the top's launching register to th
    :widths: 8, 16, 8, 5, 20, 8, 10, 18, 7
 
    "Broadcast", "``bc_valid``, ``bc_track``", "top to engine", "65", "``u_broadcast``, ``u_entry_station_e``, engine input register", "2", "feed 0 to 4, engine 0 to 1", "feed met1 to met5, mostly met3 and met1; engine met1 to met3", "none"
-   "Load", "``load_valid``, ``load_set``, ``load_slot``, ``load_cone``", "top to engine", "30", "load register in ``cone_lane[e]``, ``u_load_station_e``, cone set", "2", "feed 0 to 1, engine 0 to 1", "met1 to met3, with a few percent on met4 and met5 at some engines", "none"
+   "Load", "``load_valid``, ``load_slots``, ``load_set``, ``load_cone``", "top to engine", "78", "load register in ``cone_lane[e]``, ``u_load_station_e``, cone set", "2", "feed 0 to 1, engine 0 to 1", "met1 to met3, with a few percent on met4 and met5 at some engines", "none"
    "Result", "``res_valid``, ``res_data``", "engine to top", "69", "engine result register, slice input register in ``u_slice_e``", "1", "0", "met1 to met3, mostly met2", "none"
    "Ring in", "``ring_in_frame``, ``ring_in_data``", "into engine", "9", "output register of the previous ring node", "1 ring cycle", "4 at engine 0, 0 at the others", "met1 to met4", "none"
    "Ring out", "``ring_out_frame``, ``ring_out_data``", "out of engine", "9", "input register of the next ring node, or the ``ring_out`` ports", "1 ring cycle, none to the ports", "5 at engine 3, 0 at the others", "met1 to met3", "none"
@@ -129,7 +129,7 @@ Ring out   0.457 / 0.138   0.542 / 0.167   0.478 / 0.138   1.880 / 0.697
 Engine pin order
 ----------------
 
-Every pin of ``btag_engine`` is on met2 at its south edge, 1 um deep. All four instances are placed in R0, so the order below holds in every placement, and the bus report checks it on each instance. ``clk`` is at x = 410.09 um on the 820 um edge. The offsets are from the engine's southwest corner.
+Every pin of ``btag_engine`` is on met2 at its south edge, 1 um deep. All four instances are placed in R0, so the order below holds in every placement, and the bus report checks it on each instance. ``clk`` is at x = 410.09 um on the 820 um edge. The offsets are from the engine's southwest corner. They were read on the release build, whose engine had a 3-bit ``load_slot`` and a 24-bit ``load_cone``. The engine now has ``load_slots`` in place of ``load_slot`` and 72 bits of ``load_cone`` at three cones an engine, so the pins from the load bus east to ``bc_track`` take new places, which the bus report prints for each build.
 
 ==================  ====  ================  =====
 Port                Pins  x (um)            Layer

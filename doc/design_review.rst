@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by readers who had no part in it and were given only the requirements and the plan. Each finding gives a failing case that was worked through the plan step by step. A second review of the plan followed, with cases that were found by reading alone. This table keeps every finding with its severity, the fix or the reason for none, and the bench run, check or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``) and described in the testbench's README.
+The plan was reviewed against the requirements before any design work, by readers who had no part in it and were given only the requirements and the plan. Each finding gives a failing case that was worked through the plan step by step. A second review of the plan followed, with cases that were found by reading alone. Faults found later in the design itself are kept in the same form. This table keeps every finding with its severity, the fix or the reason for none, and the bench run, check or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``) and described in the testbench's README.
 
 First review
 ------------
@@ -35,7 +35,16 @@ Second review
    :widths: 5, 8, 30, 37, 20
 
    "S1", "serious", "A long event whose cones follow its last track leaves a backlog that never drains, and the on-time cones of the short events after it overflow the queue.", "Fixed in the specification. Storage cannot be sized for a backlog, because the need grows with the ratio of event lengths. The input contract now bounds cone arrival against the track stream at the ports, and outside it every loss is marked and pairing is kept.", "``test=backlog``"
-   "S2", "serious", "Three one-track events, then an event that reuses the first set with two or more cones an engine, leave an idle cycle each time.", "Fixed. Four sets an engine (at least CONES_PER_ENGINE), loads allowed in the cycle the old set's last entry leaves, and cones allowed to arrive as early as their queue has room.", "``test=cones_lead``, ``test=workload``"
+   "S2", "serious", "Three one-track events, then an event that reuses the first set with two or more cones an engine, leave an idle cycle each time.", "Fixed. Each engine loads all of an event's queued cones in one edge, into a set that is free for loads in the cycle the old set's last entry leaves, so under the input contract no entry waits for its set at any CONES_PER_ENGINE from 3 to 5. Four sets an engine let cones be loaded ahead of their tracks, as early as their queue has room.", "The load-burst segments of ``test=cones_lead``, and ``make check-cone-sizes``, which runs them at CONES_PER_ENGINE 3, 4 and 5"
    "S3", "serious", "An asynchronously reset chip select could leave the two bytes of a resolution entry inconsistent.", "Fixed. Port-0 registers are not reset asynchronously, both resolution SRAMs share one select register, and new accesses are blocked by a reset that is synchronized on assertion too.", "``test=handshake_core``, the ring node's unit sweep"
    "S4", "serious", "A saturated end-mark counter left the streams mispaired with no flag.", "Fixed. 10-bit counters on both streams, and a sticky pairing-lost status that marks every later decision with track loss until a core reset.", "``test=pairing_lost``"
    "S5", "serious", "The decision output, clocked at the full insertion delay, has too little time to its pin.", "Not a fault under this specification. Port budgets count from the mean clock arrival at the port registers, so the insertion is common to launch and budget, and the output register has 6.5 ns to its pin.", "Release build: the flat check reads +5.08 ns of setup (ss) and +0.263 ns of hold (ff) to ``dec_*`` in the functional mode, and sign-off's clocks check, which holds every port register within 3% of the period of the mean arrival, passes (16 of 16 items)."
+
+Later findings
+--------------
+
+.. csv-table::
+   :header: "ID", "Severity", "Failing case", "Outcome", "Covered by"
+   :widths: 5, 8, 30, 37, 20
+
+   "L1", "serious", "The event record queue of 16 records overflowed inside the input contract. Back-to-back one-track events whose cone events end with their first track hold 20 records, and the end marks of events without cones have no earliest edge.", "Fixed. The record queue holds 32 records, event numbers are 6 bits wide, and the input contract has a fourth condition, that no ``cone_last`` finds the record queue full when every entry leaves at its earliest edge.", "The record-lead segments of ``test=cones_lead``, also at CONES_PER_ENGINE 3, 4 and 5 in ``make check-cone-sizes``"

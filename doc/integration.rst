@@ -8,7 +8,7 @@ Clocks and resets
 
 ``clk`` comes from the chip's clock recovery macro and enters at the southwest corner of the block. The block's own tree balances every register, SRAM and engine clock pin to it, and its port budgets count from the mean arrival of that tree, so the chip's timing of the two streams and of the decision is done against the block's Liberty view, not against the clock pin.
 
-``ring_clk`` runs at 10 MHz at most and has no phase relation to ``clk``. Both resets may assert at any time and are synchronized inside the block. ``rst_n`` must stay low for at least 400 ns, so that every ring node sees it.
+``ring_clk`` runs at 10 MHz at most and has no phase relation to ``clk``. Both resets may assert at any time and are synchronized inside the block. ``rst_n`` must stay low for at least 400 ns and at least four ring periods, so that every ring node sees it.
 
 Clock insertion
 ---------------
@@ -47,7 +47,7 @@ Stream receivers
 
 Both streams must be idle from the assertion of ``rst_n`` until the 20th rising edge of ``clk`` after its release. The streams carry no event number, so a receiver that sends part of an event in that time breaks the pairing of every later event until the next reset.
 
-The block loses nothing when each event's cones arrive within the window that the interface specification states against the track stream. A cone receiver with a longer latency than the track receiver must delay the track stream, or the track receiver must delay its stream, until the two are aligned to that window. Losses outside the window are marked in the decision word, and pairing is kept.
+The block loses nothing when the two streams meet the input contract of the interface specification, which bounds how late each event's cones may arrive against the track stream and how far the cones and the cone end marks may lead it. A cone receiver with a longer latency than the track receiver must delay the track stream, or the track receiver must delay its stream, until the two are aligned to that bound. Losses outside the contract are marked in the decision word, and pairing is kept.
 
 Register ring
 -------------
@@ -59,26 +59,20 @@ Test
 
 In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 MHz. Chains 0 to 7 are on ``clk``, 1,715 registers each, and chain 8 on ``ring_clk``, 728 registers. ``scan_mode`` bypasses both reset synchronizers of every level, so the tester controls the resets directly.
 
-Changes since release 1.2
--------------------------
+Tag rule and layout
+-------------------
 
-Release 1.3 is not yet released. Its base carries spare cells in both levels, and the two-track tag rule of the interface specification (Evaluation and decision) is made as a metal-only change of the top on that base. The figures below are from the release 1.3 record build, on which the change is not closed (closure record, Sixth pass).
-
-* Function: a cone with ``N = 1`` is no longer tagged, whatever ``L_CUT[0]`` holds. Nothing else at the ports changes: the decision word, ``displaced_max``, the 13-cycle latency, the throughput and the ring.
-* Cells: 150 spare cells in each engine and 390 in the top, at fixed places. No cell moves between the base and the change.
-* Masks: the change rewires spare cells, so the base layers, with every cell and filler, stay the same. The metal fill of met1 to met3 is drawn again around the new wires. The strip under the engines leaves the change's nets no room on met1 to met3 alone, so the change uses met1 to met4 and the vias up to via3, and holds via4 and met5. On the last run of the change the router still moved 4 unchanged nets onto new met4-to-met5 vias, so via4 and met5 each changed in 4 places, and that hold is not met yet.
-* Views: the top's views in the hand-off come from the change. The engine's views are those of its base, which changed from release 1.2 with its spares, its port buffers and its clock tree.
-* Timing: on the latest base top, flat setup is +0.316 ns at ss and hold +0.055 ns at ff, and ``clk`` has 5.845 ns of insertion and 0.676 ns of skew at ss, within the limits of 6.0 ns and 0.7 ns, and that top gives SIGNOFF PASS. The last run of the change kept setup at +0.293 ns and every slot's new path at +2.102 ns or more, but its new nets break the slew limit and the antenna rule, which is open.
+Both levels are laid out from RTL that contains the two-track tag rule of the interface specification (Evaluation and decision), so the top's own layout carries the rule and needs no metal-only change. The scripts and patches of the metal-only change that made this rule on an earlier layout of the top are kept in the repository's ``eco/`` folder, outside the build and CI, and the README names the commit at which they run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final stage of the release build. The top's views come from the top with its metal-only change (``build/btag_top_eco/``), which is the released top. It first checks that no final stage is out of date, the base's and the change's alike, and stops rather than rebuild one, so the views come from the databases that were signed off. The top's GDS holds the engines' and the SRAMs' layouts, so it is the assembled design. Each Liberty view and each SPEF is made in a session with its corner alone, because with several corners loaded every view takes the slow corner's clock to output. The SPEF files are extracted with the kit's OpenRCX rules and the cut resistances that sign-off uses: the maximum rules at the slow corner, the nominal at the typical and the minimum at the fast. The engine's pin order and port budgets are in the bus plan.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final stage of the release build. It first checks that no final stage is out of date, and stops rather than rebuild one, so the views come from the databases that were signed off. The top's GDS holds the engines' and the SRAMs' layouts, so it is the assembled design. Each Liberty view and each SPEF is made in a session with its corner alone, because with several corners loaded every view takes the slow corner's clock to output. The SPEF files are extracted with the kit's OpenRCX rules and the cut resistances that sign-off uses: the maximum rules at the slow corner, the nominal at the typical and the minimum at the fast. The engine's pin order and port budgets are in the bus plan.
 
 =====================================  ===========  ============================  =====================================================================
 File                                   Level        Corner or mode                Made by
 =====================================  ===========  ============================  =====================================================================
-``btag_top.gds``                       btag_top     all                           ``eco/finish.tcl`` on the change, engines and SRAMs merged
+``btag_top.gds``                       btag_top     all                           ``finish.tcl`` (stage 6_final), engines and SRAMs merged
 ``btag_engine.gds``                    btag_engine  all                           ``finish.tcl`` (stage 6_final)
 ``LEVEL.lef``                          both         all                           ``abstract.tcl`` on 6_final, ``write_abstract_lef`` and antenna figures
 ``LEVEL_ss_100C_1v60.lib``             both         ss, 1.60 V, 100 C             ``abstract.tcl`` on 6_final with its SPEF, ``write_timing_model``

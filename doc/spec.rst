@@ -35,7 +35,7 @@ Decision                top     Summary stations east, assembly, output register
 
 The input latency P from a track-port sample to the earliest exit from the buffer is 21 edges: 16 to the buffer writer, and 5 from the write to the exit (write, two cycles before the read, the read, and the prefetch queue).
 
-The jet probability of a cone is P = exp(-L) sum over k < N of L^k / k!, with L the summed log-probability and N the number of tracks summed. P falls monotonically with L for each N, so the test P < P_cut is exactly L >= L_cut(N). The ring loads the 16-entry ``L_CUT`` table, indexed by N - 1, and each of the four slices holds its own copy, written by the same ring write. A cone is tagged only with N >= 2: for N = 1 the jet probability is the one track's own probability, so a single mismeasured track would tag a light-quark jet. ``L_CUT[0]`` stays in the table and tags nothing. The base layout of release 1.3 still tags with N >= 1, and its metal-only change makes this rule (Integration notes, Changes since release 1.2). Both lifetime signs enter a cone's list, each track with the log-probability of its own sign, because the list keeps the 16 largest signed values and the negative ones fall out first.
+The jet probability of a cone is P = exp(-L) sum over k < N of L^k / k!, with L the summed log-probability and N the number of tracks summed. P falls monotonically with L for each N, so the test P < P_cut is exactly L >= L_cut(N). The ring loads the 16-entry ``L_CUT`` table, indexed by N - 1, and each of the four slices holds its own copy, written by the same ring write. A cone is tagged only with N >= 2: for N = 1 the jet probability is the one track's own probability, so a single mismeasured track would tag a light-quark jet. ``L_CUT[0]`` stays in the table and tags nothing. Both lifetime signs enter a cone's list, each track with the log-probability of its own sign, because the list keeps the 16 largest signed values and the negative ones fall out first.
 
 Latency
 -------
@@ -74,11 +74,15 @@ Both ports of every SRAM are clocked by ``clk``. Read data is valid after the fa
 Cone storage
 ------------
 
-Each engine holds four cone sets, so loads run up to three events ahead of the broadcast. Every load names its set (event number mod 4) and slot, each engine has its own load bus carrying one cone a cycle, and each engine has its own cone queue of 8 entries in the top. The number of sets follows from short events: after an event's last entry leaves, its set is free for loads in the same cycle, and the event that reuses the set cannot leave before three more events have left, at least three cycles later. Its up to CONES_PER_ENGINE loads take one cycle each and are seen one cycle after they are issued, so a set count of at least CONES_PER_ENGINE never stalls the broadcast. With three sets and four slots an engine, three one-entry events followed by an event with four cones in one engine cost one idle cycle each time, and a repeated pattern of that kind fills the buffer. Four sets cover every CONES_PER_ENGINE the plan allows up to 4, and at the chosen 3 the fourth set lets cones run one event further ahead of their tracks.
+Each engine holds four cone sets of CONES_PER_ENGINE slots, and event *k* uses set *k* mod 4 in every engine. Each engine has its own cone queue of 8 entries in the top and its own load bus, and a load names its set and writes up to CONES_PER_ENGINE of its slots. In one edge an engine's loader takes every queued cone of the event at the head of its queue, once that event's set is free, which is from the edge at which the last entry of the event four before it leaves. The interface specification gives the exact rule (Cone side).
 
-The storage of cones cannot be sized against a track backlog alone. A long event whose cones arrive after its last track delays the broadcast by the event's length, and because the track stream can be busy every cycle, that delay never drains. The cones of every shorter event that follows then wait for the whole delay, so the storage needed grows with the ratio of the longest to the shortest event, up to thousands of cones. The interface therefore bounds when each event's cones may arrive, against the track stream as seen at the ports. They must arrive by 17 edges after the event's first track-stream cycle, so that no entry ever waits for its set, and no cone may find its engine's queue full when the queues are followed with every entry leaving at its earliest edge. The second rule lets the cones of an event arrive as early as the queues of their engines allow. Four cones an engine for an event after three one-entry events need the early arrival, because the window between the release of their set and the event's first exit is only four cycles wide.
+The storage of cones cannot be sized against a track backlog alone. A long event whose cones arrive after its last track delays the broadcast by the event's length, and because the track stream can be busy every cycle, that delay never drains. The cones of every shorter event that follows then wait for the whole delay, so the storage needed grows with the ratio of the longest to the shortest event, up to thousands of cones. The interface therefore bounds when each event's cones may arrive, against the track stream as seen at the ports. They must arrive by 17 edges after the event's first entry is sampled, so that no entry ever waits for its set. No cone may find its engine's queue full, and no ``cone_last`` may find the event record queue full, when the queues are followed with every entry leaving at its earliest edge. These two rules let the cones and end marks of an event arrive as early as the queues allow.
 
-The event record queue holds the cone count and overflow flag of every closed cone event until its first entry leaves. A cone event closes at most once a cycle, and its record waits at most 11 edges when its cones come as early as a queue of 8 allows, so at most 11 records are held and the queue has 16. Outside the bounds the block stalls, and cones that find their queue full are dropped and marked, never mispaired. The reference model's random streams that meet the bounds never filled a cone queue (largest occupancy 7) and never made the sequencer wait.
+Under these bounds the broadcast never waits for a load, at every CONES_PER_ENGINE from 3 to 5. A queued cone of event *k* can be loaded from the edge max(*m* + 2, *X*), where *m* is the edge at which it was sampled and *X* the exit of the last entry of event *k* - 4 (no *X* for *k* < 4). Cones arrive in event order and sets are freed in event order, so every cone of an earlier event reaches that edge before any cone of event *k*. The cones that can be loaded and are not yet loaded therefore belong to one event and stand at the head of the queue, at most CONES_PER_ENGINE of them, and each is loaded at exactly its edge. The first bound puts *m* at *F* + 17 at the latest, where *F* is the edge at which the event's first entry is sampled, and events *k* - 3 to *k* - 1 have an entry each, so event *k*'s first exit is *X* + 4 or later. The set of event *k* is then ready by *F* + 21, or by three edges before the event's first exit if that is later, so no entry waits for its set. The set count does not bound the broadcast, and the four sets only let cones be loaded ahead of their tracks.
+
+The event record queue holds the cone count and overflow flag of every closed cone event, from the edge after its ``cone_last`` until its event's first entry leaves. A ``cone_last`` that comes with its event's first track holds its record for 20 edges, so one-track events back to back, each with its ``cone_last`` in that cycle, hold 20 records at once. An event without cones has no earliest edge for its ``cone_last``, because it has no cone for a cone queue to hold back, so nothing but the record queue bounds how far such end marks may lead. The queue has 32 records, and the fourth condition of the input contract keeps the stream within them. The cone queues, the loaders and the sequencer number events with 6 bits, because a queued cone's event is at most 33 events ahead of the next event to leave (32 held records and the event in flight).
+
+Outside the bounds the block can stall. Cones that find their queue full are dropped and marked, and end marks that find the record queue full are counted and replayed as empty events, so an event is never mispaired.
 
 Clocks, resets and modes
 ------------------------
@@ -90,7 +94,7 @@ func   12.5 ns  100 ns    0        0
 shift  40 ns    40 ns     1        1
 =====  =======  ========  =======  =========
 
-The two clocks are asynchronous. Every scan chain stays within one clock domain. Each level has a reset synchronizer for each domain, bypassed by ``scan_mode``. The ring crosses into the core domain only through a four-phase request and acknowledge with two-stage synchronizers, and the held address, data and command are sampled by the core side only while its synchronized request is high. The core reset lasts at least four ring periods, so that every ring node sees it.
+The two clocks are asynchronous. Every scan chain stays within one clock domain. Each level has a reset synchronizer for each domain, bypassed by ``scan_mode``. The ring crosses into the core domain only through a four-phase request and acknowledge with two-stage synchronizers, and the held address, data and command are sampled by the core side only while its synchronized request is high. The core reset lasts at least 400 ns and at least four ring periods, so that every ring node sees it.
 
 Clock gates with a test enable (``sky130_fd_sc_hd__sdlclkp``, behind the ``clock_gate`` wrapper, test enable tied to ``scan_en``) gate the cone sets, the sorted lists, the CORDIC stages and the configuration registers.
 
@@ -185,7 +189,7 @@ The counts of later syntheses are in the run records.
 Measured counts
 ~~~~~~~~~~~~~~~
 
-The counts below come from the first synthesis of the frozen RTL (commit db50580) with the flow's synthesis script, and replace the plan's estimates in the table after them. The top keeps its hierarchy until mapping, so its count is broken down by unit. Its own cells come to 38,675 after flattening, against the 16,000 planned. The CORDIC's seven stages and the track pipeline's multipliers and significance arithmetic take half of them, and each evaluation slice, with its 16 thresholds, takes 2,587.
+The counts below come from the first synthesis of the RTL at commit db50580 with the flow's synthesis script, and replace the plan's estimates in the table after them. The top keeps its hierarchy until mapping, so its count is broken down by unit. Its own cells come to 38,675 after flattening, against the 16,000 planned. The CORDIC's seven stages and the track pipeline's multipliers and significance arithmetic take half of them, and each evaluation slice, with its 16 thresholds, takes 2,587.
 
 ==================================================  =======
 Unit (top)                                          Cells
