@@ -23,7 +23,7 @@ set ring_clock [at_mean_arrival ring_clk]
 # station register and up to 600 um of buffered wire, about 2 ns at the slow
 # corner. The budget gives the outside 40% of the period (5.0 ns) and leaves
 # 7.1 ns after uncertainty for the wire to the engine's input registers.
-set bus_inputs [get_ports {bc_valid bc_track* load_valid load_set* load_slot* load_cone*}]
+set bus_inputs [get_ports {bc_valid bc_track* load_valid load_slots* load_set* load_cone*}]
 set_input_delay {*}$core_clock -max [expr {0.4 * $clk_period}] $bus_inputs
 set_input_delay {*}$core_clock -min 0.0 $bus_inputs
 
@@ -58,7 +58,7 @@ set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
 # Scan chains
 # Chains 0 and 1 shift on clk, chain 2 on ring_clk.
-set core_scan [get_ports {scan_en scan_in[0] scan_in[1]}]
+set core_scan [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay {*}$core_clock -max [expr {0.4 * $clk_period}] $core_scan
 set_input_delay {*}$core_clock -min 0.0 $core_scan
 set_input_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] [get_ports {scan_in[2]}]
@@ -67,6 +67,18 @@ set_output_delay {*}$core_clock -max [expr {0.4 * $clk_period}] [get_ports {scan
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] [get_ports {scan_out[2]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[2]}]
+
+# Shift enable
+# The enable reaches the engine through the top's own tree, after the 40%
+# of the period that the top gives its scan_en pin outside, so the engine
+# gives the outside 60% and keeps 16 ns of the shift period for its tree to
+# every scan flop and clock gate. Chain 2 shifts on ring_clk, whose hold
+# checks from a clk input the crossing exceptions below remove, so the
+# enable takes a minimum delay on ring_clk as well. A maximum there would
+# meet the one-period bound into clk. Only shift mode leaves the enable free.
+set_input_delay {*}$core_clock -max [expr {0.6 * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports scan_en] -add_delay
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through the engine's own

@@ -50,7 +50,7 @@ set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 # Scan chains
 # Chains 0 to 7 shift on clk, chain 8 on ring_clk, each with 40% of its
 # clock's period outside.
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_clock -max [expr {0.4 * $clk_period}] $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
@@ -60,6 +60,15 @@ set_input_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] [get_ports {scan
 set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
+
+# Shift enable
+# Chain 8 shifts on ring_clk, whose hold checks from a clk input the
+# crossing exceptions below remove, so the enable takes a minimum delay on
+# ring_clk as well. A maximum there would meet the one-period bound into
+# clk. Only shift mode leaves the enable free.
+set_input_delay {*}$core_clock -max [expr {0.4 * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports scan_en] -add_delay
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through the top's own

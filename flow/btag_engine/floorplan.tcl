@@ -23,11 +23,13 @@ swap_scan_flops
 # Every pin is on the south edge, in one order for all four instances, with
 # clk at the middle. Inputs from the spine's stations lie west of clk and the
 # result word east of it. The ring enters at the west end and leaves at the
-# east end, because it runs from engine 0 to engine 3.
+# east end, because it runs from engine 0 to engine 3. With three cones an
+# engine the west row holds 159 pins, about 2.4 um apart on met2 tracks of
+# 0.46 um.
 set west_ports [ordered_ports {
     ring_in_frame ring_in_data ring_rst_n ring_clk
     scan_mode scan_en scan_in
-    load_valid load_set load_slot load_cone
+    load_valid load_slots load_set load_cone
     bc_valid bc_track
 }]
 set east_ports [ordered_ports {

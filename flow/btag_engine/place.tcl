@@ -6,19 +6,19 @@ source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 
+# Free the shift enable
+# The flow times shift paths at the functional clock too, so repair also
+# sees the shift data and enable.
+unset_case_analysis [get_ports scan_en]
+
 # Buffer the inputs
 # Every port that switches gets a buffer of its own next to its pin, so that
 # the engine's pins see the same cell whatever the logic behind them is. The
 # input buffers go in ahead of global placement, so that the placer spreads
 # the logic around them along the pin row. Inserted after the tree, they
 # packed the south edge to 97% with the tree's delay cells and hold buffers.
-# Ports under case analysis, the shift enable and test mode, are left out.
+# The test mode, held in every mode, is left out.
 buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_4
-
-# Free the shift enable
-# The flow times shift paths at the functional clock too, so repair also
-# sees the shift data and enable.
-unset_case_analysis [get_ports scan_en]
 
 # Routing layers, met1 to met4
 set ::env(MIN_ROUTING_LAYER) met1

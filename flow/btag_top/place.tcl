@@ -108,7 +108,8 @@ check_macros
 # The functional constraints hold the shift enable and the test mode low,
 # which hides their nets from repair. They are freed for the design repair
 # alone, so that their trees across the die are buffered, and held again for
-# the timing repair, since shift runs at 25 MHz and is timed in its own mode.
+# the timing repair, since shift runs at 25 MHz and its own mode times the
+# enable.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design

@@ -1,8 +1,10 @@
 # Abstract views
 
-# Drop the input drivers from the SDC, since write_timing_model would count
-# them into every arc
-set abstract_views 1
+# Drop the input drivers from the timing model's constraints alone, since
+# write_timing_model would count them into every arc. The SDC view keeps them.
+if {$::env(VIEW) eq "lib"} {
+    set abstract_views 1
+}
 set load_from $::env(VIEW_FROM)
 set view_dir $::env(VIEW_DIR)
 
@@ -46,4 +48,10 @@ if {[file exists $parasitics]} {
 } else {
     estimate_parasitics -placement
 }
+
+# Free the shift enable
+# The functional constraints hold it, but the model serves the top's shift
+# mode too, which times the enable into the level and needs its setup and
+# hold checks in the model.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib

@@ -62,7 +62,7 @@ proc report_clock_tree {stage reports} {
         }
     }
 
-    # Drop the derates for the plain figures, then restore them
+    # Drop the derates for the plain figures
     unset_timing_derate
     foreach clock {clk ring_clk} {
         foreach corner $::corners {
@@ -81,7 +81,11 @@ proc report_clock_tree {stage reports} {
                 $clock $corner $early $late [expr {$late - $early}] $derated_early $derated_late $slew]
         }
     }
-    source constraints/margins.sdc
+
+    # Read the mode's constraints again
+    # The margins alone would leave out the derates that a level's own
+    # constraints add, such as the SRAMs' 10% at the top.
+    read_sdc $::sdc_file
 
     set file [open $reports/${stage}_clock.txt w]
     puts $file [join $lines "\n"]

@@ -301,13 +301,15 @@ if {$level eq "btag_top" && [llength $::clock_eco_clocks]} {
 
 # Buffer the top's ports, and repair hold at every corner
 # Sign-off wants a buffer at each port that switches, and the top's place
-# stage left 30 ports with logic right behind them. Hold is repaired with
-# the shift enable free, as after the tree, on the extracted wires.
+# stage left 30 ports with logic right behind them. The shift enable
+# switches in shift mode, so it is freed before the ports are buffered.
+# Hold is repaired with it free, as after the tree, on the extracted wires.
 if {$level eq "btag_top"} {
+    unset_case_analysis [get_ports scan_en]
     if {$round == 1} {
         buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
     }
-    unset_case_analysis [get_ports {scan_en scan_mode}]
+    unset_case_analysis [get_ports scan_mode]
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
     # Pad what the hold repair left

@@ -36,6 +36,12 @@ proc place_south_row {ports from to layer} {
     set pitch [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 2]]
     set count [llength $ports]
     set step [expr {$count > 1 ? ($to - $from) / ($count - 1.0) : 0.0}]
+
+    # Stop where two pins would round onto one track
+    if {$count > 1 && $step < $pitch} {
+        error "pins: $count pins between $from and $to um are [format %.3f $step] um apart, under the $layer pitch of $pitch um"
+    }
+
     set index 0
     foreach port $ports {
         set x [expr {$from + $index * $step}]

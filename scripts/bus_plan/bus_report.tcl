@@ -6,7 +6,7 @@ set engines {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
 set layers {met1 met2 met3 met4 met5}
 set buses {
     broadcast {bc_valid bc_track*}
-    load {load_valid load_set* load_slot* load_cone*}
+    load {load_valid load_slots* load_set* load_cone*}
     result {res_valid res_data*}
     ring_in {ring_in_frame ring_in_data*}
     ring_out {ring_out_frame ring_out_data*}

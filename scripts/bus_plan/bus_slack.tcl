@@ -9,7 +9,7 @@ set engine_spef $::env(ENGINE_SPEF)
 set engines {u_engine_0 u_engine_1 u_engine_2 u_engine_3}
 set buses {
     broadcast clk {bc_valid bc_track*}
-    load clk {load_valid load_set* load_slot* load_cone*}
+    load clk {load_valid load_slots* load_set* load_cone*}
     result clk {res_valid res_data*}
     ring_in ring_clk {ring_in_frame ring_in_data*}
     ring_out ring_clk {ring_out_frame ring_out_data*}
