@@ -191,11 +191,8 @@ build/btag_engine/abstract/btag_engine_%.lib: build/btag_engine/abstract.stamp
 # Hand-off views of both levels
 # GDS, abstract LEF, Liberty and SPEF at each corner, netlist and the SDC of
 # each mode, from the final stage. The top's GDS holds the engines and the
-# SRAMs, so it is the assembled design. The released top is the base top
-# with its metal-only change.
+# SRAMs, so it is the assembled design.
 LEVELS := btag_engine btag_top
-handoff_source_btag_engine := btag_engine
-handoff_source_btag_top := btag_top_eco
 MODES := func shift
 HANDOFF := $(foreach level,$(LEVELS),$(addprefix build/handoff/$(level)/$(level),.gds .lef .v \
 	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES),_$(mode).sdc)))
@@ -205,37 +202,37 @@ HANDOFF := $(foreach level,$(LEVELS),$(addprefix build/handoff/$(level)/$(level)
 # they are: with the engine's views written first in the same make, make
 # 4.4.1 ran the top's final stage again although its stamp was older than
 # its database.
-FINAL_FILES := $(foreach level,$(LEVELS) btag_top_eco,$(addprefix build/$(level)/6_final,.odb .gds .v .def) $(call FINAL_SPEF,$(level)))
+FINAL_FILES := $(foreach level,$(LEVELS),$(addprefix build/$(level)/6_final,.odb .gds .v .def) $(call FINAL_SPEF,$(level)))
 .PHONY: handoff handoff-views
 handoff:
 	@mkdir -p build/handoff
 	@$(MAKE) --no-print-directory --debug=b NO_FLOW=1 $(FINAL_FILES) > build/handoff/make.log 2>&1 || { \
 		grep -E 'out of date|newer than target|does not exist' build/handoff/make.log | grep -v FORCE | head -n 20; exit 1; }
-	@echo "handoff: the final stages of both levels and of the change are up to date"
+	@echo "handoff: the final stages of both levels are up to date"
 	@$(MAKE) --no-print-directory NO_FLOW=1 $(addprefix -o ,$(FINAL_FILES)) handoff-views
 	@echo "handoff: views written from the final stages, no flow stage run; sign-off is judged by signoff run, not here"
 handoff-views: $(HANDOFF)
 
 # Hand-off views of each level
 define handoff_level
-build/handoff/$(1)/$(1).gds: build/$$(handoff_source_$(1))/6_final.gds
+build/handoff/$(1)/$(1).gds: build/$(1)/6_final.gds
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
-build/handoff/$(1)/$(1).v: build/$$(handoff_source_$(1))/6_final.v
+build/handoff/$(1)/$(1).v: build/$(1)/6_final.v
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
-build/handoff/$(1)/$(1).lef: build/$$(handoff_source_$(1))/6_final.odb flow/common/abstract.tcl flow/common/antenna_lef.tcl
+build/handoff/$(1)/$(1).lef: build/$(1)/6_final.odb flow/common/abstract.tcl flow/common/antenna_lef.tcl
 	$$(call view,$$@,$(1),lef,$$<,CORNERS=tt_025C_1v80)
 endef
 define handoff_views
-build/handoff/$(1)/$(1)_$(2).lib: build/$$(handoff_source_$(1))/6_final.odb build/$$(handoff_source_$(1))/6_final_$(2).spef flow/common/abstract.tcl
+build/handoff/$(1)/$(1)_$(2).lib: build/$(1)/6_final.odb build/$(1)/6_final_$(2).spef flow/common/abstract.tcl
 	$$(call view,$$@,$(1),lib,$$<,CORNERS=$(2))
-build/handoff/$(1)/$(1)_$(2).spef: build/$$(handoff_source_$(1))/6_final_$(2).spef
+build/handoff/$(1)/$(1)_$(2).spef: build/$(1)/6_final_$(2).spef
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 endef
 define handoff_constraints
-build/handoff/$(1)/$(1)_$(2).sdc: build/$$(handoff_source_$(1))/6_final.odb flow/common/abstract.tcl $(CONSTRAINTS)
+build/handoff/$(1)/$(1)_$(2).sdc: build/$(1)/6_final.odb flow/common/abstract.tcl $(CONSTRAINTS)
 	$$(call view,$$@,$(1),sdc,$$<,CORNERS=ss_100C_1v60 MODE=$(2))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
@@ -286,99 +283,6 @@ check-antenna-lef-fault: $(ANTENNA_FAULT_LEF) $(ANTENNA_FAULT_DB)
 	@grep -q '^antenna: fault res_valid: INPUT in the LEF, OUTPUT in the database$$' $(ANTENNA_FAULT_DIR)/check.log
 	@echo "check-antenna-lef-fault: the renamed pin and the turned output failed as expected"
 
-# Metal-only change of the top
-# The base stays as built. make copies the RTL, model, bench and cases under
-# build/btag_top_eco/src and applies the patches in eco/ there, synthesizes
-# the patched RTL, and maps the change onto the base top's spare cells.
-ECO := build/btag_top_eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_COPIED := design.json $(RTL_btag_top) $(RTL_INCLUDES) tb/btag_tb.sv model/btag_model.py tests/gen_cases.py \
-	$(shell find tests/cases -type f | sort)
-RTL_btag_top_eco := $(addprefix $(ECO_SRC)/,$(RTL_btag_top) $(RTL_INCLUDES))
-ECO_BASE := build/btag_top/6_final.odb
-
-$(ECO)/src.stamp: $(ECO_PATCHES) $(ECO_COPIED) FORCE
-	@flow/common/stamp.sh $@ $(filter-out FORCE,$^)
-$(ECO_SRC)/design.json: $(ECO)/src.stamp
-	@echo "[eco] patched copy in $(ECO_SRC)"
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp --parents $(ECO_COPIED) $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
-$(RTL_btag_top_eco): $(ECO_SRC)/design.json ;
-.PHONY: eco-source eco
-eco-source: $(ECO_SRC)/design.json
-eco: $(ECO)/6_final.gds $(ECO)/1_synth.v
-
-# Run an ECO step $(2), logged in the ECO's build folder
-define eco_run
-	@echo "[eco] $(2)"
-	$(if $(NO_FLOW),@echo "$(ECO) $(2) is out of date and NO_FLOW forbids a rebuild (see the stamps and their .inputs files)"; exit 1)
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	@start=$$(date +%s); \
-		$(1) > $(ECO)/logs/$(2).log 2>&1 || { tail -n 40 $(ECO)/logs/$(2).log; exit 1; }; \
-		echo "$(2) $$(( $$(date +%s) - start )) s" > $(ECO)/logs/$(2).seconds
-	@flow/common/check_log.sh $(ECO)/logs/$(2).log
-endef
-
-# Synthesize the patched RTL as the base was
-$(ECO)/1_synth.stamp: flow/synth.tcl $(RTL_btag_top_eco) $(SRAM_VIEWS) FORCE
-	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) ABC_DELAY_PS=$(ABC_DELAY_PS)
-$(ECO)/1_synth.v: $(ECO)/1_synth.stamp
-	$(call eco_run,LEVEL=btag_top SYNTH_BUILD=$(ECO) SYNTH_RTL_DIR=$(ECO_SRC)/rtl \
-		RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_btag_top))" yosys -c flow/synth.tcl,1_synth)
-
-# Rewire the spares on the base's final database, and route the changed
-# nets on met1 to met3
-$(ECO)/2_route.stamp: eco/tag_rule.tcl $(ECO_BASE) $(FLOW_COMMON) $(CONSTRAINTS) $(SRAM_VIEWS) $(ENGINE_VIEWS) FORCE
-	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
-$(ECO)/2_route.odb: $(ECO)/2_route.stamp
-	$(call eco_run,LEVEL=btag_top CORNERS=ss_100C_1v60 ECO_BASE=$(ECO_BASE) openroad -no_init -exit eco/tag_rule.tcl,2_route)
-
-# Fill met1 to met3 again, stream, extract and report
-$(ECO)/6_final.stamp: eco/finish.tcl flow/common/stream.tcl flow/common/extract.tcl flow/common/final_reports.tcl \
-		$(ECO)/2_route.odb $(SRAM_VIEWS) $(ENGINE_VIEWS) build/btag_engine/6_final.gds FORCE
-	@flow/common/stamp.sh $@ $(filter-out FORCE,$^)
-$(ECO)/6_final.odb: $(ECO)/6_final.stamp
-	$(call eco_run,openroad -no_init -exit eco/finish.tcl,6_final)
-	$(call eco_run,EXTRACT_FROM=$(ECO)/6_final.odb EXTRACT_CORNER=ss_100C_1v60 EXTRACT_SPEF=$(ECO)/6_final_ss_100C_1v60.spef \
-		openroad -no_init -exit flow/common/extract.tcl,6_final_extract_ss_100C_1v60)
-	$(call eco_run,EXTRACT_FROM=$(ECO)/6_final.odb EXTRACT_CORNER=tt_025C_1v80 EXTRACT_SPEF=$(ECO)/6_final_tt_025C_1v80.spef \
-		openroad -no_init -exit flow/common/extract.tcl,6_final_extract_tt_025C_1v80)
-	$(call eco_run,EXTRACT_FROM=$(ECO)/6_final.odb EXTRACT_CORNER=ff_n40C_1v95 EXTRACT_SPEF=$(ECO)/6_final_ff_n40C_1v95.spef \
-		openroad -no_init -exit flow/common/extract.tcl,6_final_extract_ff_n40C_1v95)
-	$(call eco_run,LEVEL=btag_top BUILD=$(ECO) openroad -no_init -exit flow/common/final_reports.tcl,6_final_reports)
-	@QT_QPA_PLATFORM=offscreen IMAGE_DB=$@ IMAGE_FILE=$(ECO)/reports/6_final.png \
-		openroad -no_init -exit flow/common/image.tcl > $(ECO)/logs/6_final_image.log 2>&1
-$(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.def $(call FINAL_SPEF,btag_top_eco): $(ECO)/6_final.odb
-	@test -f $@
-
-# Slack of the change's paths, from each slot's count register to its tag
-# register, on the base and on the change; fails on a negative slack
-.PHONY: check-eco-paths
-check-eco-paths: $(ECO)/6_final.odb build/btag_top/6_final.odb
-	@echo "[check] slack of the change's paths, before and after"
-	@mkdir -p $(CHECKS)/eco_paths
-	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
-		for side in btag_top btag_top_eco; do \
-			LEVEL=btag_top CORNERS=$$corner PATHS_DB=build/$$side/6_final.odb PATHS_OUT=$(CHECKS)/eco_paths/$${side}_$$corner.txt \
-				openroad -no_init -exit eco/paths.tcl > $(CHECKS)/eco_paths/$${side}_$$corner.log 2>&1 \
-				|| { tail -n 20 $(CHECKS)/eco_paths/$${side}_$$corner.log; exit 1; }; \
-		done; \
-	done
-	@status=0; \
-	rm -f $(CHECKS)/eco_paths/table.txt; \
-	for corner in ss_100C_1v60 ff_n40C_1v95; do \
-		paste -d ' ' $(CHECKS)/eco_paths/btag_top_$$corner.txt $(CHECKS)/eco_paths/btag_top_eco_$$corner.txt \
-			| awk 'NR == 1 { print "slice slot check corner before_ns after_ns spares"; next } \
-				{ print $$1, $$2, $$3, $$4, $$5, $$11, $$12; if ($$11 < 0) bad = 1 } END { exit bad }' \
-			>> $(CHECKS)/eco_paths/table.txt \
-			|| { echo "check-eco-paths: a negative slack at $$corner" >> $(CHECKS)/eco_paths/table.txt; status=1; }; \
-	done; \
-	cat $(CHECKS)/eco_paths/table.txt; \
-	exit $$status
-
 # Early sign-off: constraints and taps, on the placed engine and the top's netlist
 .PHONY: early-btag_engine early-btag_top
 early-btag_engine: build/btag_engine/3_place.odb
@@ -391,34 +295,29 @@ early-btag_top: build/btag_top/1_synth.v $(ENGINE_VIEWS)
 function:
 	signoff run signoff/btag_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/btag_top.function -j $(THREADS)
 
-# The changed top's lock, design and bench on its patched copy
-.PHONY: function-eco
-function-eco: $(ECO_SRC)/design.json
-	signoff run signoff/btag_top_eco.toml --only lock,design,bench --out build/signoff/btag_top_eco.function -j $(THREADS)
-
 # Project checks
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/ir.mk
+include scripts/sizes.mk
 
 # Bus plan and port budgets of the four engines, on the final layouts and
 # sign-off's parasitics
 .PHONY: check-bus-plan
-BUS_TOP ?= btag_top
-check-bus-plan: build/$(BUS_TOP)/6_final.odb build/btag_engine/6_final.odb
-	@echo "[check] bus plan and port budgets of the four engines in $(BUS_TOP)"
-	@TOP_NETLIST=build/signoff/$(BUS_TOP)/layout/final.v TOP_PARASITICS=build/signoff/$(BUS_TOP)/parasitics \
-		scripts/bus_plan/run.sh build/$(BUS_TOP)/6_final.odb build/btag_engine/6_final.odb $(CHECKS)/bus_plan
+check-bus-plan: build/btag_top/6_final.odb build/btag_engine/6_final.odb
+	@echo "[check] bus plan and port budgets of the four engines in btag_top"
+	@TOP_NETLIST=build/signoff/btag_top/layout/final.v TOP_PARASITICS=build/signoff/btag_top/parasitics \
+		scripts/bus_plan/run.sh build/btag_top/6_final.odb build/btag_engine/6_final.odb $(CHECKS)/bus_plan
 
 # Continuous integration
-ci: function function-eco build/btag_engine/3_place.odb check-floorplan-btag_engine check-floorplan-fault early-btag_engine early-btag_top
+ci: function check-cone-sizes build/btag_engine/3_place.odb check-floorplan-btag_engine check-floorplan-fault early-btag_engine early-btag_top
 
-# Full sign-off of both levels and of the top's metal-only change, then the
-# project's own checks on the final layouts of the base and the change
+# Full sign-off of both levels, then the project's own checks on their
+# final layouts
 # A level that fails does not stop the rest, and the last step fails unless
 # every level reached PASS or OPEN and every check passed.
-.PHONY: signoff signoff-btag_engine signoff-btag_top signoff-btag_top_eco signoff-checks signoff-verdict
-signoff: signoff-btag_engine signoff-btag_top signoff-btag_top_eco signoff-checks
+.PHONY: signoff signoff-btag_engine signoff-btag_top signoff-checks signoff-verdict
+signoff: signoff-btag_engine signoff-btag_top signoff-checks
 	@$(MAKE) --no-print-directory signoff-verdict
 
 signoff-btag_engine: build/btag_engine/6_final.gds build/btag_engine/1_synth.v
@@ -427,41 +326,20 @@ signoff-btag_engine: build/btag_engine/6_final.gds build/btag_engine/1_synth.v
 signoff-btag_top: build/btag_top/6_final.gds build/btag_top/1_synth.v $(ENGINE_VIEWS) signoff-btag_engine
 	-signoff run signoff/btag_top.toml -j $(THREADS) 2>&1 | tee build/signoff_btag_top.log
 
-signoff-btag_top_eco: $(ECO)/6_final.gds $(ECO)/1_synth.v $(ECO_SRC)/design.json $(ENGINE_VIEWS) signoff-btag_top
-	-signoff run signoff/btag_top_eco.toml -j $(THREADS) 2>&1 | tee build/signoff_btag_top_eco.log
-
 SIGNOFF_CHECKS := check-floorplan-btag_engine check-floorplan-btag_top check-flat-timing check-flat-timing-engine check-ir check-bus-plan \
-	check-fourstate check-broadcast-latency check-scan \
+	check-fourstate check-broadcast-latency check-scan check-cone-sizes \
 	check-floorplan-fault check-flat-timing-fault check-flat-timing-ring-fault check-ir-fault check-antenna-lef-fault check-faults
-ECO_CHECKS := check-floorplan-eco check-eco-paths check-flat-timing check-ir check-bus-plan check-fourstate check-broadcast-latency check-scan
 CHECK_FINAL := NO_FLOW=1 FLOORPLAN_STAGE=6_final SCAN_STAGE=6_final LATENCY_ENGINE=build/btag_engine/6_final.v
-ECO_CHECK_INPUTS := CHECKS=build/checks/eco BUS_TOP=btag_top_eco FOURSTATE_RTL=$(ECO_SRC)/rtl \
-	FLAT_TOP_NETLIST=build/signoff/btag_top_eco/layout/final.v FLAT_TOP_PARASITICS=build/signoff/btag_top_eco/parasitics \
-	IR_TOP_DB=$(ECO)/6_final.odb IR_TOP_SPEF=$(ECO)/6_final_tt_025C_1v80.spef IR_TOP_SIGNOFF=build/signoff/btag_top_eco \
-	LATENCY_TOP=$(ECO)/6_final.v SCAN_TOP=$(ECO)/6_final.v SCAN_ENGINE=build/btag_engine/6_final.v
-signoff-checks: signoff-btag_top_eco
+signoff-checks: signoff-btag_top
 	-@rm -f build/signoff_checks.failed
 	@for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(CHECK_FINAL) LATENCY_TOP=build/btag_top/6_final.v \
 			|| echo $$check >> build/signoff_checks.failed; \
 	done
-	@for check in $(ECO_CHECKS); do \
-		echo "[check] on the changed top: $$check"; \
-		$(MAKE) --no-print-directory $$check $(CHECK_FINAL) $(ECO_CHECK_INPUTS) \
-			|| echo "$$check (changed top)" >> build/signoff_checks.failed; \
-	done
-
-# Floorplan and scan targets of the changed top, against the base's placement
-check-floorplan-eco: $(ECO)/6_final.odb build/btag_top/3_place.odb
-	@echo "[check] btag_top_eco floorplan and scan targets on 6_final"
-	@mkdir -p $(CHECKS)
-	@LEVEL=btag_top CHECK_DB=$< PLACED_DB=build/btag_top/3_place.odb DENSITY_CSV=$(CHECKS)/density_3_place.csv \
-		openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
-		| tee $(CHECKS)/check_floorplan_6_final.txt | grep -E '^(ok|FAIL|info|check_floorplan)'
 
 signoff-verdict:
 	@status=0; \
-	for level in $(LEVELS) btag_top_eco; do \
+	for level in $(LEVELS); do \
 		verdict=$$(grep "^SIGNOFF " build/signoff_$$level.log 2>/dev/null | tail -n 1); \
 		echo "$$level: $${verdict:-no verdict}"; \
 		case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
