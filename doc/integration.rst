@@ -57,7 +57,7 @@ The tables are SRAM and come up undefined. After power-up, load the resolution a
 Test
 ----
 
-In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 MHz. Chains 0 to 7 are on ``clk``, 1,715 registers each, and chain 8 on ``ring_clk``, 728 registers. ``scan_mode`` bypasses both reset synchronizers of every level, so the tester controls the resets directly.
+In shift mode ``scan_mode`` is high, ``scan_en`` is high while the chains shift and low for a capture cycle, and both clocks run at 25 MHz. The shift mode's SDC times ``scan_en`` from the port to every scan flop and clock gate. Chains 0 to 7 are on ``clk``, 1,715 registers each, and chain 8 on ``ring_clk``, 728 registers. ``scan_mode`` bypasses both reset synchronizers of every level, so the tester controls the resets directly.
 
 Tag rule and layout
 -------------------
@@ -86,7 +86,7 @@ File                                   Level        Corner or mode              
 ``LEVEL_shift.sdc``                    both         shift                         the same
 =====================================  ===========  ============================  =====================================================================
 
-Every SDC stands alone. It is written by the timer from the project's constraints on the final layout, so the port budgets are already resolved against the built tree: each port delay names, as its ``-reference_pin``, the register clock pin nearest the mean clock arrival, and the margins, derates and case analysis of the mode are written out. Chip integration needs neither the project's scripts nor the sign-off command to read them.
+Every SDC stands alone. It is written by the timer from the project's constraints on the final layout, so the port budgets are already resolved against the built tree: each port delay names, as its ``-reference_pin``, the register clock pin nearest the mean clock arrival, and the margins, derates, input drivers and case analysis of the mode are written out. Only the Liberty views are made without the input drivers, because the timing model would count a driver into every arc. Chip integration needs neither the project's scripts nor the sign-off command to read them.
 
 Each abstract LEF carries antenna figures on its signal pins, so that a router and an antenna check above it can judge the nets that end at them. They are written by ``flow/common/antenna_lef.tcl`` from the level's final database and the cell LEFs, and they count the following:
 

@@ -96,6 +96,8 @@ shift  40 ns    40 ns     1        1
 
 The two clocks are asynchronous. Every scan chain stays within one clock domain. Each level has a reset synchronizer for each domain, bypassed by ``scan_mode``. The ring crosses into the core domain only through a four-phase request and acknowledge with two-stage synchronizers, and the held address, data and command are sampled by the core side only while its synchronized request is high. The core reset lasts at least 400 ns and at least four ring periods, so that every ring node sees it.
 
+The table gives the level of ``scan_en`` while a chain shifts. The shift mode's constraints hold only ``scan_mode``, because ``scan_en`` falls for the capture cycles, so its paths to every scan flop and clock gate are timed at the shift clock. The top gives the enable 40% of the period outside, and the engine 60%, because the top spends its share before its own tree reaches the engine's pin. The functional mode holds both at 0.
+
 Clock gates with a test enable (``sky130_fd_sc_hd__sdlclkp``, behind the ``clock_gate`` wrapper, test enable tied to ``scan_en``) gate the cone sets, the sorted lists, the CORDIC stages and the configuration registers.
 
 Clock tree budget
