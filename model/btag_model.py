@@ -6,6 +6,7 @@ import collections
 import dataclasses
 import json
 import math
+import os
 import random
 import sys
 
@@ -16,14 +17,16 @@ XY_BITS = XY_FRAC + 2
 Z_BITS = 20
 
 ENGINES = 4
-CONES_PER_ENGINE = 3
+CONES_PER_ENGINE = int(os.environ.get("BTAG_CONES_PER_ENGINE", "3"))
 CHIP_CONES = ENGINES * CONES_PER_ENGINE
+CONES_ALLOWED = (3, 4, 5)
 CONE_SETS = 4
 LIST_LENGTH = 16
 WRITER_DELAY = 16
 BUFFER_DELAY = 5
 INPUT_LATENCY = WRITER_DELAY + BUFFER_DELAY
 CONE_QUEUE_DEPTH = 8
+RECORD_QUEUE_DEPTH = 32
 DECISION_LATENCY = 13
 RECORD_DELAY = 2
 MISSED_LIMIT = 1023
@@ -32,6 +35,19 @@ ENTRY_LAST = 1 << 60
 ENTRY_EMPTY = 1 << 61
 ENTRY_LOSS = 1 << 62
 ENTRY_USED = 1 << 63
+
+
+def set_cones_per_engine(count):
+    """Change CONES_PER_ENGINE and the chip cone capacity for everything that runs after the call."""
+    global CONES_PER_ENGINE, CHIP_CONES
+    if count not in CONES_ALLOWED:
+        raise ValueError(f"CONES_PER_ENGINE must be one of {CONES_ALLOWED}, not {count}")
+    CONES_PER_ENGINE = count
+    CHIP_CONES = ENGINES * count
+
+
+if CONES_PER_ENGINE not in CONES_ALLOWED:
+    raise ValueError(f"BTAG_CONES_PER_ENGINE must be one of {CONES_ALLOWED}, not {CONES_PER_ENGINE}")
 
 
 def signed(value, bits):
@@ -91,7 +107,7 @@ class Config:
     # Sizes of the specification, open to change only for sizing studies
     buffer_entries: int = 1024
     cone_queue_depth: int = CONE_QUEUE_DEPTH
-    record_queue_depth: int = 16
+    record_queue_depth: int = RECORD_QUEUE_DEPTH
 
     @classmethod
     def example(cls, **changes):
@@ -306,7 +322,8 @@ def engine_results(tracks, slots, engine, cfg):
 # Evaluation and decision
 
 def tagged(n, total, lcut):
-    return n >= 1 and total >= (lcut[n - 1] & 0xFFFF)
+    """A cone of fewer than two tracks is never tagged, whatever L_CUT[0] holds."""
+    return n >= 2 and total >= (lcut[n - 1] & 0xFFFF)
 
 
 def decision_word(engines, cone_count, cone_overflow, track_loss, lcut):
@@ -456,16 +473,18 @@ class Schedule:
         for queue in self.queues:
             if not queue or queue[0]["write"] >= edge:
                 continue
-            cone = queue[0]
-            k = cone["event"]
+            k = queue[0]["event"]
             if k >= CONE_SETS and self.last_exit.get(k - CONE_SETS, edge + 1) > edge:
                 continue
-            queue.popleft()
-            cone["load"] = edge
-            self.pending_cones[k] -= 1
-            self.last_load[k] = edge
-            self.loads[k].append(cone)
-            self.result.loads.append(cone)
+
+            # Take every cone of the head event written before this edge, each into its own slot
+            while queue and queue[0]["event"] == k and queue[0]["write"] < edge:
+                cone = queue.popleft()
+                cone["load"] = edge
+                self.pending_cones[k] -= 1
+                self.last_load[k] = edge
+                self.loads[k].append(cone)
+                self.result.loads.append(cone)
             activity = True
         return activity
 
@@ -718,7 +737,8 @@ def contract_windows(tracks):
 
 
 def check_contract(tracks, cones):
-    """Violations of the input contract: late cones, too many cones, or a cone that finds its queue full.
+    """Violations of the input contract: late cones, too many cones, a cone that finds its queue full, or a
+    cone_last that finds the event record queue full.
 
     The queues are followed with every exit at its earliest edge (no entry waits), which is the
     schedule that the contract promises, so the check needs nothing but the two streams.
@@ -751,6 +771,7 @@ def check_contract(tracks, cones):
                 for k in range(len(track_events))]
     waiting = [[] for _ in range(ENGINES)]
     last_load = [None] * ENGINES
+    last_event = [None] * ENGINES
     for k, (_, _, edges) in enumerate(cone_events):
         index = 0
         for edge in edges:
@@ -764,11 +785,24 @@ def check_contract(tracks, cones):
                 load = edge + 2
                 if k < len(set_free) and set_free[k] is not None:
                     load = max(load, set_free[k])
+
+                # A cone joins its own event's load, and an earlier event's load takes the edge before
                 if last_load[engine] is not None:
-                    load = max(load, last_load[engine] + 1)
+                    load = max(load, last_load[engine] + (0 if last_event[engine] == k else 1))
                 last_load[engine] = load
+                last_event[engine] = k
                 waiting[engine] = held + [load]
             index += 1
+
+    # Record queue with earliest exits: a record leaves at the first exit of its event, F + 21
+    leaves = [first + INPUT_LATENCY for first, _, _ in track_events]
+    left = 0
+    for k, (_, last_edge, _) in enumerate(cone_events):
+        enter = last_edge + 1
+        while left < min(k, len(leaves)) and leaves[left] < enter:
+            left += 1
+        if k - left >= RECORD_QUEUE_DEPTH:
+            violations.append(f"event {k}: cone_last at edge {last_edge} finds {k - left} event records queued")
     return violations
 
 
@@ -783,12 +817,14 @@ def random_cone(generator):
     return cone_word(generator.randrange(4096), generator.randrange(-1400, 1401), generator.randrange(256))
 
 
-def compliant_streams(generator, events, max_tracks=300, max_cones=CHIP_CONES, gap_rate=0.0, placement="mixed"):
+def compliant_streams(generator, events, max_tracks=300, max_cones=None, gap_rate=0.0, placement="mixed"):
     """Build track and cone streams that meet the input contract.
 
     Each event's cones go early, late or anywhere in its window (placement "mixed" picks one for
     every event). The track stream idles only where the cone stream could not keep up otherwise.
     """
+    if max_cones is None:
+        max_cones = CHIP_CONES
     tracks = []
     cones = []
     trk_last_edges = []
@@ -829,10 +865,122 @@ def compliant_streams(generator, events, max_tracks=300, max_cones=CHIP_CONES, g
     return tracks, cones
 
 
+# Directed streams of the cone side
+
+def _put(stream, edge, item):
+    stream.extend([(0, 0, 0)] * (edge + 1 - len(stream)))
+    assert stream[edge] == (0, 0, 0), f"edge {edge} is taken"
+    stream[edge] = item
+
+
+def _put_cones(stream, edge, words):
+    """One cone a cycle from edge, the last with cone_last, or a lone cone_last when words is empty."""
+    if not words:
+        _put(stream, edge, (0, 1, 0))
+    for index, word in enumerate(words):
+        _put(stream, edge + index, (1, int(index == len(words) - 1), word))
+
+
+def _put_tracks(stream, edge, words):
+    if not words:
+        _put(stream, edge, (0, 1, 0))
+    for index, word in enumerate(words):
+        _put(stream, edge + index, (1, int(index == len(words) - 1), word))
+
+
+def record_lead_streams(variant, track, cone, start=8):
+    """Cone end marks that lead their tracks, so that many event records wait at once.
+
+    variant "one_track": 60 one-track events back to back, each cone_last alone in its track's cycle.
+    variant "pairs": 80 such events, where every fourth has two tracks in one cone, sampled with
+    cone_last in the event's first track cycle. variant "marks_first": 24 lone cone_last marks in
+    consecutive cycles, then 24 one-track events 3 cycles apart from start + 40.
+    track(cone_words, count) gives count track words for an event with those cones, and cone() a cone word.
+    """
+    tracks = []
+    cones = []
+    if variant == "one_track":
+        for j in range(60):
+            _put_tracks(tracks, start + j, track([], 1))
+            _put_cones(cones, start + j, [])
+    elif variant == "pairs":
+        edge = start
+        for k in range(80):
+            if k % 4 == 3:
+                word = cone()
+                _put_tracks(tracks, edge, track([word], 2))
+                _put_cones(cones, edge, [word])
+                edge += 2
+            else:
+                _put_tracks(tracks, edge, track([], 1))
+                _put_cones(cones, edge, [])
+                edge += 1
+    elif variant == "marks_first":
+        for j in range(24):
+            _put_cones(cones, start + j, [])
+        for j in range(24):
+            _put_tracks(tracks, start + 40 + 3 * j, track([], 1))
+    else:
+        raise ValueError(variant)
+    return tracks, cones
+
+
+def load_burst_streams(cone_count, repeats, track, cone, start=8):
+    """Two events with many cones whose sets are freed on consecutive edges, four edges before they leave.
+
+    Each pattern has event A of 30 + 2 (cone_count - 12) entries, then one-entry events B1 to B3, C and
+    D, with no idle track cycle. A and B1 to B3 have no cones, and their end marks lead. C and D have
+    cone_count cones each, sent one a cycle and ending at the last cycle that the contract allows for
+    D. track(cone_words, count) and cone() give the words, as for record_lead_streams.
+    """
+    long = 30 + 2 * (cone_count - 12)
+    length = long + 5
+    tracks = []
+    cones = []
+    for repeat in range(repeats):
+        n0 = start + 4 + repeat * length
+        c_cones = [cone() for _ in range(cone_count)]
+        d_cones = [cone() for _ in range(cone_count)]
+        _put_tracks(tracks, n0, track([], long))
+        for index in range(3):
+            _put_tracks(tracks, n0 + long + index, track([], 1))
+        _put_tracks(tracks, n0 + long + 3, track(c_cones, 1))
+        _put_tracks(tracks, n0 + long + 4, track(d_cones, 1))
+
+        # End marks of A and B1 to B3 follow the previous pattern's cones
+        marks = n0 - 4 if repeat == 0 else n0 + 17
+        for index in range(4):
+            _put_cones(cones, marks + index, [])
+        _put_cones(cones, n0 + long + 22 - 2 * cone_count, c_cones)
+        _put_cones(cones, n0 + long + 22 - cone_count, d_cones)
+    return tracks, cones
+
+
+def full_event_streams(cone_count, repeats, track, cone, start=8, long=20):
+    """Three one-entry events, then an event of long entries whose cones fill the engines.
+
+    The cones of the long event are sampled one a cycle from the first short event's cycle, and each
+    short event's cone_last leads its track by three cycles, with no idle track cycle.
+    """
+    length = 3 + long
+    tracks = []
+    cones = []
+    for repeat in range(repeats):
+        n0 = start + 3 + repeat * length
+        for index in range(3):
+            _put_tracks(tracks, n0 + index, track([], 1))
+            _put_cones(cones, n0 + index - 3, [])
+        words = [cone() for _ in range(cone_count)]
+        _put_tracks(tracks, n0 + 3, track(words, long))
+        _put_cones(cones, n0, words)
+    return tracks, cones
+
+
 # Command line
 
 def main():
     parser = argparse.ArgumentParser(description="Acton-BTAG reference model")
+    parser.add_argument("--cones-per-engine", type=int, help="cone slots in each engine (default 3, or BTAG_CONES_PER_ENGINE)")
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("sincos", help="CORDIC sine and cosine of an azimuth")
     command.add_argument("phi", type=lambda text: int(text, 0))
@@ -846,6 +994,8 @@ def main():
     command.add_argument("--seed", type=int, default=1)
     command.add_argument("--save", help="write the generated case as JSON")
     arguments = parser.parse_args()
+    if arguments.cones_per_engine is not None:
+        set_cones_per_engine(arguments.cones_per_engine)
 
     if arguments.command == "sincos":
         c, s = sincos(arguments.phi)

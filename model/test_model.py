@@ -246,12 +246,12 @@ def tag_rule_and_lcut_index():
 def decision_word_fields():
     cfg = Config.example()
     cfg.lcut = [0] * 16
-    tracks = [track_dict(0, 0, 60, lp_pos=5)]
+    tracks = [track_dict(0, 0, 60, lp_pos=5)] * 2
     full = [model.engine_results(tracks, [(0, 0)] * model.CONES_PER_ENGINE, engine, cfg) for engine in range(4)]
     word = model.decision_word(full, 35, True, True, cfg.lcut)
     fields = model.decode_decision(word)
     expect(fields["tag"] == (1 << model.CHIP_CONES) - 1, "tags at and above the chip cone capacity stay 0")
-    expect(fields["cone_count"] == 31 and fields["displaced_max"] == 1, "count saturates")
+    expect(fields["cone_count"] == 31 and fields["displaced_max"] == 2, "count saturates")
     expect(fields["cone_overflow"] == 1 and fields["track_loss"] == 1, "flags")
     fields = model.decode_decision(model.decision_word(full, 5, False, False, cfg.lcut))
     expect(fields["tag"] == 0x1F, "tags at and above the cone count are 0")
@@ -402,23 +402,25 @@ def replayed_events_are_empty():
 def missed_cone_marks():
     generator = random.Random(9)
     cfg = Config.example()
+    depth = model.RECORD_QUEUE_DEPTH
     cones = []
-    for k in range(20):
+    for k in range(depth + 4):
         cones.extend(cone_event([]))
     place(cones, 300, cone_event(some_cones(generator, 3)))
     tracks = []
     place(tracks, 200, [])
-    for k in range(21):
+    for k in range(depth + 5):
         tracks.extend(track_event(some_tracks(generator, 1)))
     result = simulate(tracks, cones, cfg)
     events = result.events
-    expect(len(events) == 21, f"{len(events)} events")
-    expect(result.stats["max_missed_cone_ends"] == 4 and result.stats["max_record_occupancy"] == 16, "four missed")
-    expect(events[20]["first_exit"] == 305, "event 20 waits for its cones")
-    expect(all(not event["inserted"] and event["cone_overflow"] == 0 for event in events[:16]), "events 0 to 15")
-    expect(all(event["inserted"] and event["cone_overflow"] == 1 and event["cones"] == 0 for event in events[16:20]),
-           "events 16 to 19 are inserted")
-    expect(events[20]["cones"] == 3 and events[20]["cone_overflow"] == 0, "event 20 keeps its cones")
+    expect(cfg.record_queue_depth == depth == 32, "record queue of 32")
+    expect(len(events) == depth + 5, f"{len(events)} events")
+    expect(result.stats["max_missed_cone_ends"] == 4 and result.stats["max_record_occupancy"] == depth, "four missed")
+    expect(events[depth + 4]["first_exit"] == 305, "the last event waits for its cones")
+    expect(all(not event["inserted"] and event["cone_overflow"] == 0 for event in events[:depth]), "events 0 to 31")
+    expect(all(event["inserted"] and event["cone_overflow"] == 1 and event["cones"] == 0
+               for event in events[depth:depth + 4]), "events 32 to 35 are inserted")
+    expect(events[depth + 4]["cones"] == 3 and events[depth + 4]["cone_overflow"] == 0, "event 36 keeps its cones")
 
 
 @check
@@ -448,18 +450,19 @@ def cone_pairing_lost():
     cones = []
     for k in range(cfg.record_queue_depth + 1024 + 2):
         cones.extend(cone_event([]))
+    depth = cfg.record_queue_depth
     tracks = []
     place(tracks, 1100, [])
-    for k in range(20):
+    for k in range(depth + 4):
         tracks.extend(track_event(some_tracks(generator, 1)))
     result = simulate(tracks, cones, cfg)
     events = result.events
     expect(result.stats["cone_pairing_lost"] == 1 and result.stats["status"] == 2, "status bit")
     expect(result.stats["max_missed_cone_ends"] == 1023, "Mc saturates at 1023")
-    expect(len(events) == 20, f"{len(events)} events decided")
+    expect(len(events) == depth + 4, f"{len(events)} events decided")
     expect(all(event["track_loss"] and event["cones"] == 0 for event in events), "every decision has track_loss")
-    expect(all(not event["inserted"] for event in events[:16]), "events 0 to 15 are recorded")
-    expect(all(event["inserted"] and event["cone_overflow"] for event in events[16:]), "later events are inserted")
+    expect(all(not event["inserted"] for event in events[:depth]), "events 0 to 31 are recorded")
+    expect(all(event["inserted"] and event["cone_overflow"] for event in events[depth:]), "later events are inserted")
 
 
 # Random streams within the contract
@@ -598,6 +601,179 @@ def short_events_with_full_cone_sets():
     violations, stats = short_events_figures(model.CHIP_CONES, 20, lead=8)
     expect(stats["stalls"] == 0 and max(stats["max_queue_occupancy"]) <= 8 and stats["dropped_cones"] == 0,
            "cones 8 cycles ahead of the window are carried")
+
+
+# Record queue of 32 and loads of a whole event
+
+def at_each_size(function):
+    """Run a check at every CONES_PER_ENGINE of the specification, then restore the size."""
+    def sized():
+        saved = model.CONES_PER_ENGINE
+        try:
+            for count in model.CONES_ALLOWED:
+                model.set_cones_per_engine(count)
+                function(count)
+        finally:
+            model.set_cones_per_engine(saved)
+    sized.__name__ = function.__name__
+    return sized
+
+
+def word_makers(seed):
+    generator = random.Random(seed)
+
+    def tracks(cone_words, count):
+        if not cone_words:
+            return some_tracks(generator, count)
+        words = []
+        for _ in range(count):
+            axis = model.cone_fields(generator.choice(cone_words))
+            words.append(model.track_word((axis["phi"] + generator.randrange(0, 40)) & 0xFFF, generator.randrange(20, 200),
+                                          axis["eta"] + generator.randrange(-40, 41), generator.randrange(256), 15))
+        return words
+
+    def cone():
+        return model.cone_word(generator.randrange(4096), generator.randrange(-1000, 1001), 200)
+    return tracks, cone
+
+
+def on_time(tracks, cones, cfg, label):
+    """Schedule within the contract: no wait, no loss, every exit at n + 21, decisions from the streams."""
+    violations = check_contract(tracks, cones)
+    expect(not violations, f"{label}: {violations[:2]}")
+    result = simulate(tracks, cones, cfg)
+    stats = result.stats
+    expect(stats["stalls"] == 0 and stats["waiting_entries"] == 0, f"{label}: {stats['stalls']} stalls")
+    expect(stats["dropped_cones"] == 0 and stats["dropped_tracks"] == 0, f"{label}: loss")
+    expect(stats["max_entry_latency"] == model.INPUT_LATENCY, f"{label}: latency {stats['max_entry_latency']}")
+    expect(not any(event["inserted"] or event["cone_overflow"] for event in result.events), f"{label}: overflow")
+    expect([event["decision"] for event in result.events] == direct_decisions(tracks, cones, cfg),
+           f"{label}: decisions differ from direct evaluation")
+
+    # Every cone loads at its eligible edge: two edges after its sample, once its set is free
+    exits = {event["event"]: event["exit"] for event in result.events}
+    for cone in result.loads:
+        k = cone["event"]
+        eligible = max(cone["sample"] + 2, exits[k - model.CONE_SETS] if k >= model.CONE_SETS else 0)
+        expect(cone["load"] == eligible, f"{label}: event {k} cone {cone['index']} loads at {cone['load']}, "
+                                         f"eligible at {eligible}")
+    return result
+
+
+@check
+def record_queue_boundary():
+    generator = random.Random(14)
+    depth = model.RECORD_QUEUE_DEPTH
+    cones = []
+    for k in range(depth + 1):
+        cones.extend(cone_event([]))
+
+    # The first record leaves at edge 33, where the 33rd enters: it still counts, so the mark is missed
+    for first, full in ((12, True), (11, False)):
+        tracks = []
+        place(tracks, first, [])
+        for k in range(depth + 1):
+            tracks.extend(track_event(some_tracks(generator, 1)))
+        violations = check_contract(tracks, cones)
+        result = simulate(tracks, cones, Config.example())
+        events = result.events
+        expect(events[0]["first_exit"] == first + 21 and len(events) == depth + 1, f"first exit {events[0]['first_exit']}")
+        expect(bool(violations) == full, f"first track at {first}: contract {violations[:1]}")
+        expect(events[depth]["inserted"] == full and events[depth]["cone_overflow"] == int(full),
+               f"first track at {first}: event {depth} inserted {events[depth]['inserted']}")
+        expect(result.stats["max_record_occupancy"] == depth - (0 if full else 1),
+               f"records {result.stats['max_record_occupancy']}")
+        expect(not any(event["cone_overflow"] for event in events[:depth]), "events 0 to 31 keep their records")
+
+
+@check
+@at_each_size
+def record_lead_inputs(count):
+    tracks_of, cone = word_makers(15)
+    cfg = Config.example()
+    cfg.lcut[0] = cfg.lcut[1] = 0
+    cfg.radius2 = [524287] * 4
+    cfg.displaced_min = [0] * 4
+    held = {"one_track": 20, "pairs": 16, "marks_first": 24}
+    for variant, records in held.items():
+        tracks, cones = model.record_lead_streams(variant, tracks_of, cone)
+        result = on_time(tracks, cones, cfg, f"{count} cones an engine, {variant}")
+        expect(result.stats["max_record_occupancy"] == records,
+               f"{variant}: {result.stats['max_record_occupancy']} records held")
+        with_cone = [event for event in result.events if event["cones"]]
+        expect(all(model.decode_decision(event["decision"])["tag"] == 1 for event in with_cone), f"{variant}: tags")
+        expect(len(with_cone) == (20 if variant == "pairs" else 0), f"{variant}: {len(with_cone)} events with a cone")
+        expect(all(event["decision"] == 0 for event in result.events if not event["cones"]), f"{variant}: empty events")
+
+
+def load_edges(result):
+    """{(event, engine): [load edges]} of every loaded cone."""
+    edges = {}
+    for cone in result.loads:
+        edges.setdefault((cone["event"], cone["engine"]), []).append(cone["load"])
+    return edges
+
+
+@check
+@at_each_size
+def load_burst_inputs(count):
+    tracks_of, cone = word_makers(16)
+    cfg = Config.example()
+    cfg.lcut = [20 * n for n in range(1, 17)]
+    full = 4 * count
+    for cones_each in sorted({12, min(full, 16)}):
+        tracks, cones = model.load_burst_streams(cones_each, 20, tracks_of, cone)
+        result = on_time(tracks, cones, cfg, f"{count} cones an engine, burst of {cones_each}")
+        events, _ = model.stream_events(tracks)
+
+        # Each engine loads all cones of C at the edge where its set frees
+        edges = load_edges(result)
+        for k in range(4, len(events), 6):
+            free = events[k - 4][1] + model.INPUT_LATENCY
+            for engine in range(model.ENGINES):
+                expect(edges[(k, engine)] == [free] * len(edges[(k, engine)]), f"event {k} engine {engine} loads")
+                expect(len(edges[(k, engine)]) == (cones_each - engine + 3) // 4, f"event {k} engine {engine} cones")
+    tracks, cones = model.full_event_streams(full, 100, tracks_of, cone)
+    result = on_time(tracks, cones, cfg, f"{count} cones an engine, full events")
+    expect(max(result.stats["max_queue_occupancy"]) == count, f"queues {result.stats['max_queue_occupancy']}")
+
+    # More than 16 cones for C and D cannot wait in queues of 8 at five cones an engine
+    if count == 5:
+        tracks, cones = model.load_burst_streams(17, 4, tracks_of, cone)
+        expect(any("queue full" in item for item in check_contract(tracks, cones)), "burst of 17 inside the contract")
+
+
+@check
+def one_event_per_edge():
+    generator = random.Random(17)
+    saved = model.CONES_PER_ENGINE
+    try:
+        model.set_cones_per_engine(5)
+        tracks = []
+        place(tracks, 40, track_event(some_tracks(generator, 2)) + track_event(some_tracks(generator, 2)))
+        cones = cone_event(some_cones(generator, 5)) + cone_event(some_cones(generator, 1))
+        result = simulate(tracks, cones, Config.example())
+        edges = load_edges(result)
+
+        # Engine 0 holds cones of events 0 and 1 written at edges 5 and 6: event 1 waits one edge
+        expect(edges[(0, 0)] == [2, 6], f"event 0, engine 0: {edges[(0, 0)]}")
+        expect(edges[(1, 0)] == [7], f"event 1, engine 0: {edges[(1, 0)]}")
+        expect(edges[(0, 1)] == [3] and edges[(0, 3)] == [5], "one cone written at each edge")
+    finally:
+        model.set_cones_per_engine(saved)
+
+
+@check
+@at_each_size
+def random_streams_at_each_size(count):
+    cfg = Config.example()
+    cfg.lcut = [30 * n for n in range(1, 17)]
+    for seed in range(12):
+        generator = random.Random(2000 + 100 * count + seed)
+        tracks, cones = model.compliant_streams(generator, 80, max_tracks=(1, 3, 20)[seed % 3],
+                                                placement=("early", "late", "mixed")[seed % 3])
+        result = on_time(tracks, cones, cfg, f"{count} cones an engine, seed {seed}")
+        expect(result.stats["events_decided"] == 80, f"seed {seed}: pending {result.pending}")
 
 
 def main():

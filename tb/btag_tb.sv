@@ -13,7 +13,6 @@ module btag_tb;
     localparam longint FRAME_SPACING = 16;
     localparam longint RING_READY = 8;
     localparam longint ACCEPT_EDGE = 20;
-    localparam int ERROR_LIMIT = 20;
     localparam int PROGRESS_STEP = 250;
     localparam real RING_PERIOD_NS = 100.0;
     localparam real RING_PHASE_NS = 3.7;
@@ -103,9 +102,15 @@ module btag_tb;
     logic [351:0] segments [SEGMENT_WORDS];
 
     string test_name = "workload";
+    string case_folder = "tests/cases";
     real period_ns = 12.5;
     real base_period_ns = 12.5;
     int errors = 0;
+    int error_limit = 20;
+    int late_decisions = 0;
+    int wrong_decisions = 0;
+    int extra_decisions = 0;
+    int overflow_decisions = 0;
     bit finished = 1'b0;
     int watchdog_us = 0;
 
@@ -123,6 +128,8 @@ module btag_tb;
         if (finished)
             return;
         finished = 1'b1;
+        $display("decisions: %0d late or missing, %0d wrong, %0d unexpected, %0d with an unexpected cone_overflow",
+                 late_decisions, wrong_decisions, extra_decisions, overflow_decisions);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -137,7 +144,7 @@ module btag_tb;
             return;
         errors++;
         $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, core_edge, message);
-        if (errors >= ERROR_LIMIT) begin
+        if (errors >= error_limit) begin
             $display("error limit reached");
             finish_run();
         end
@@ -261,13 +268,18 @@ module btag_tb;
                 held_word = '0;
             end else if (segment_active && decision_next < decision_end && longint'(expected[63:32]) == cycle) begin
                 if (dec_valid !== 1'b1) begin
+                    late_decisions++;
                     fail($sformatf("segment %0d decision %0d missing at cycle %0d, expected %h",
                                    segment_index, decision_next - segments[segment_index][223:192], cycle, expected[31:0]));
                 end else begin
-                    if (!expected[96] && dec_data !== expected[31:0])
+                    if (!expected[96] && dec_data !== expected[31:0]) begin
+                        wrong_decisions++;
+                        if (dec_data[30] && !expected[30])
+                            overflow_decisions++;
                         fail($sformatf("segment %0d decision %0d at cycle %0d: expected %h, seen %h",
                                        segment_index, decision_next - segments[segment_index][223:192], cycle,
                                        expected[31:0], dec_data));
+                    end
                     if (int'(cycle - longint'(expected[95:64])) > max_latency)
                         max_latency = int'(cycle - longint'(expected[95:64]));
                     decisions_seen++;
@@ -281,9 +293,12 @@ module btag_tb;
                 held_word = dec_data;
                 decision_next++;
             end else if (dec_valid !== 1'b0) begin
+                extra_decisions++;
+                if (dec_data[30])
+                    overflow_decisions++;
                 if (segment_active && decision_next < decision_end)
-                    fail($sformatf("unexpected decision %h at cycle %0d, next expected %h at cycle %0d",
-                                   dec_data, cycle, expected[31:0], expected[63:32]));
+                    fail($sformatf("segment %0d unexpected decision %h at cycle %0d, next expected %h at cycle %0d",
+                                   segment_index, dec_data, cycle, expected[31:0], expected[63:32]));
                 else
                     fail($sformatf("unexpected decision %h at cycle %0d, none expected", dec_data, cycle));
                 held_word = dec_data;
@@ -490,14 +505,17 @@ module btag_tb;
         int b;
         string path;
         void'($value$plusargs("test=%s", test_name));
-        path = {"tests/cases/", test_name, "/"};
+        void'($value$plusargs("cases=%s", case_folder));
+        void'($value$plusargs("error_limit=%d", error_limit));
+        path = {case_folder, "/", test_name, "/"};
         $readmemh({path, "script.hex"}, script);
         $readmemh({path, "tracks.hex"}, track_words);
         $readmemh({path, "cones.hex"}, cone_words);
         $readmemh({path, "frames.hex"}, frames);
         $readmemh({path, "decisions.hex"}, decisions);
         $readmemh({path, "segments.hex"}, segments);
-        $display("run %s, clk period %0.3f ns, ring_clk period %0.1f ns", test_name, period_ns, RING_PERIOD_NS);
+        $display("run %s from %s, clk period %0.3f ns, ring_clk period %0.1f ns", test_name, case_folder, period_ns,
+                 RING_PERIOD_NS);
 
         // Drive random inputs from the simulator's start state, then assert both resets, so no output is judged
         // before they act

@@ -16,10 +16,10 @@ module btag_engine_tb;
     reg                    ring_rst_n;
     reg                    bc_valid;
     reg  [63:0]            bc_track;
-    reg                    load_valid;
-    reg  [SET_BITS-1:0]    load_set;
-    reg  [SLOT_BITS-1:0]   load_slot;
-    reg  [23:0]            load_cone;
+    reg                             load_valid;
+    reg  [CONES_PER_ENGINE-1:0]     load_slots;
+    reg  [SET_BITS-1:0]             load_set;
+    reg  [24*CONES_PER_ENGINE-1:0]  load_cone;
     wire                   res_valid;
     wire [RESULT_BITS-1:0] res_data;
     reg                    ring_in_frame;
@@ -36,8 +36,8 @@ module btag_engine_tb;
         .bc_valid      (bc_valid),
         .bc_track      (bc_track),
         .load_valid    (load_valid),
+        .load_slots    (load_slots),
         .load_set      (load_set),
-        .load_slot     (load_slot),
         .load_cone     (load_cone),
         .res_valid     (res_valid),
         .res_data      (res_data),
@@ -74,7 +74,7 @@ module btag_engine_tb;
     reg [63:0] field_3;
     reg [63:0] field_4;
     reg [63:0] field_5;
-    reg [63:0] field_6;
+    reg [127:0] field_6;
     reg [8*256-1:0] stimulus_path;
     reg [8*256-1:0] log_path;
     reg [RESULT_BITS-1:0] held_data;
@@ -157,9 +157,9 @@ module btag_engine_tb;
             bc_valid = 1'b0;
             bc_track = {$random, $random};
             load_valid = 1'b0;
+            load_slots = $random;
             load_set = $random;
-            load_slot = $random;
-            load_cone = $random;
+            load_cone = {$random, $random, $random, $random};
         end
     endtask
 
@@ -207,8 +207,8 @@ module btag_engine_tb;
                     bc_track = field_2;
                     load_valid = field_3[0];
                     load_set = field_4[SET_BITS-1:0];
-                    load_slot = field_5[SLOT_BITS-1:0];
-                    load_cone = field_6[23:0];
+                    load_slots = field_5[CONES_PER_ENGINE-1:0];
+                    load_cone = field_6[24*CONES_PER_ENGINE-1:0];
                     if (bc_valid && bc_track[60]) begin
                         $fwrite(log_file, "L %0d %0d\n", edge_count + 1, line_number);
                     end

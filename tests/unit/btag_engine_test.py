@@ -77,7 +77,7 @@ class Engine:
         return word | displaced << (21 * self.cones)
 
     def cycle(self, entry, load):
-        """Take one edge's entry word (or None) and load (set, slot, cone) (or None)."""
+        """Take one edge's entry word (or None) and load (set, slot mask, cone bus) (or None)."""
         result = None
         if entry is not None:
             view = list(self.sets[self.active])
@@ -93,9 +93,11 @@ class Engine:
                 self.tracks = []
                 self.view = None
         if load is not None:
-            target_set, slot, cone = load
-            if slot < self.cones:
-                self.sets[target_set][slot] = (cone & 0xFFF, model.signed(cone >> 12, 12))
+            target_set, mask, bus = load
+            for slot in range(self.cones):
+                if mask >> slot & 1:
+                    cone = bus >> (24 * slot) & 0xFFFFFF
+                    self.sets[target_set][slot] = (cone & 0xFFF, model.signed(cone >> 12, 12))
         return result
 
     def ring(self, command, address, data):
@@ -146,7 +148,8 @@ class Stimulus:
 
     def cycle(self, entry, load):
         noise = self.random.getrandbits(64)
-        fields = [0, noise, 0, self.random.getrandbits(2), self.random.getrandbits(3), self.random.getrandbits(24)]
+        fields = [0, noise, 0, self.random.getrandbits(2), self.random.getrandbits(self.cones),
+                  self.random.getrandbits(24 * self.cones)]
         if entry is not None:
             fields[0] = 1
             fields[1] = entry
@@ -237,17 +240,33 @@ class Stimulus:
         words[-1] |= model.ENTRY_LAST
         return {"cones": cones, "entries": words}
 
+    def load_words(self, target_set, cones):
+        """Loads of an event's cones, mostly all in one edge and sometimes split over several, with noise in
+        the cone fields of the slots that a load leaves alone."""
+        slots = [slot for slot, cone in enumerate(cones) if cone is not None]
+        groups = []
+        while slots:
+            size = len(slots) if self.random.random() < 0.7 else self.random.randint(1, len(slots))
+            groups.append(slots[:size])
+            slots = slots[size:]
+        loads = []
+        for group in groups:
+            mask = 0
+            bus = self.random.getrandbits(24 * self.cones)
+            for slot in group:
+                mask |= 1 << slot
+                bus &= ~(0xFFFFFF << (24 * slot))
+                bus |= (cones[slot][0] | (cones[slot][1] & 0xFFF) << 12) << (24 * slot)
+            loads.append((target_set, mask, bus))
+        return loads
+
     # Schedule events the way the top does
     def traffic(self, events, entry_rate=0.85, load_rate=0.8):
         base = self.engine.active
         loads = []
         for index, event in enumerate(events):
-            for slot, cone in enumerate(event["cones"]):
-                if cone is not None:
-                    loads.append((index, ((base + index) % SETS, slot, cone[0] | (cone[1] & 0xFFF) << 12)))
-            if self.random.random() < 0.05:
-                loads.append((index, ((base + index) % SETS, self.random.randint(self.cones, 7),
-                                      self.random.getrandbits(24))))
+            for load in self.load_words((base + index) % SETS, event["cones"]):
+                loads.append((index, load))
         entries = [(index, word) for index, event in enumerate(events) for word in event["entries"]]
         last_edge = {}
         loads_left = collections.Counter(index for index, _ in loads)
