@@ -69,6 +69,17 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
 reason = "ring reset, asserted asynchronously and released by a two-stage synchronizer"
 
+# Resets in the shift mode
+# scan_mode bypasses every reset synchronizer, and scan_en is free in this
+# mode, so the capture path carries the raw resets into the synchronizer
+# stages and the clock-gate enables. The tester drives both resets directly
+# and holds them still through every shift and capture cycle.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "shift mode: scan_mode bypasses the reset synchronizers, so the tester drives both resets directly and holds them still through every shift and capture cycle"
+
 # Ring access handshake
 [[crossing]]
 scheme = "synchroniser"

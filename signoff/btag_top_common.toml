@@ -81,6 +81,17 @@ from = ["rst_n", "ring_rst_n"]
 to = ["u_engine_*.rst_n", "u_engine_*.ring_rst_n"]
 reason = "raw resets into the engines, each released by the engine's own two-stage synchronizer"
 
+# Resets in the shift mode
+# scan_mode bypasses every reset synchronizer, and scan_en is free in this
+# mode, so the capture path carries the raw resets into the synchronizer
+# stages and the clock-gate enables. The tester drives both resets directly
+# and holds them still through every shift and capture cycle.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "shift mode: scan_mode bypasses the reset synchronizers, so the tester drives both resets directly and holds them still through every shift and capture cycle"
+
 # Ring access handshake of the top's node
 [[crossing]]
 scheme = "synchroniser"
