@@ -2,19 +2,19 @@ name,figure,value
 btag_engine,bench_cycles,9594
 btag_engine,bench_decision_latency,13
 btag_engine,bench_tracks_per_cycle,1
-btag_engine,cell_area_um2,149177
+btag_engine,cell_area_um2,149362
 btag_engine,core_area_um2,283472
 btag_engine,die_area_um2,289952
-btag_engine,excepted_endpoints,800
-btag_engine,exceptions,10
-btag_engine,hold_slack_ns,0.058952
+btag_engine,excepted_endpoints,5192
+btag_engine,exceptions,9
+btag_engine,hold_slack_ns,0.056661
 btag_engine,max_delays_ns,78.75
 btag_engine,period_ns,12.5
-btag_engine,power_mw,6.55448
-btag_engine,setup_slack_ns,0.866168
-btag_engine,synth_cells,15437
-btag_engine,timed_endpoints,11653
-btag_engine,wire_length_um,454115
+btag_engine,power_mw,6.81272
+btag_engine,setup_slack_ns,0.944634
+btag_engine,synth_cells,15380
+btag_engine,timed_endpoints,14041
+btag_engine,wire_length_um,450992
 btag_top,bench_cycles,9594
 btag_top,bench_decision_latency,13
 btag_top,bench_tracks_per_cycle,1
