@@ -417,7 +417,11 @@ foreach clock_name $::clock_eco_clocks {
         $engine_low $engine_high $clock_target $step]
     puts [format "clock eco: $clock_name: %d groups and engines from %.3f to %.3f ns after %d delay cells taken out" \
         [dict size $means] [tcl::mathfunc::min {*}$means_after_removal] [tcl::mathfunc::max {*}$means_after_removal] [llength $removed]]
-    puts [format "clock eco: $clock_name: %d delayed by %d cells, predicted from %.3f to %.3f ns, %d drivers with other loads left" \
-        $delayed $added [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted] $mixed]
+    if {[llength $predicted]} {
+        puts [format "clock eco: $clock_name: %d delayed by %d cells, predicted from %.3f to %.3f ns, %d drivers with other loads left" \
+            $delayed $added [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted] $mixed]
+    } else {
+        puts "clock eco: $clock_name: none delayed, every group and engine is behind a net changed in this round"
+    }
     puts "clock eco: $clock_name: [dict size $stale] groups and engines behind nets changed in this round left as they are: [lsort [dict keys $stale]]"
 }
