@@ -38,4 +38,4 @@ release 1.3 record build change on the top of commit fd7fb14,btag_top_eco,6_fina
 release 1.3 record build top with the post-route split of commit 7399985,btag_top,6_final (SIGNOFF PASS in its --record run; flat timing and bus plan pass),db50580,0.316 (flat),0.000,0.055 (ff),0,0,471860 (cells),flat clk 5.845 ns insertion and 0.676 ns skew at ss,closure.rst
 base rebuild engine (make -j2 signoff from an empty folder at 34cd47a),btag_engine,6_final (SIGNOFF PASS 28 checks after --record and the shift-mode crossing entry),62c49f9,0.945,0.000,0.057 (ff),0,0,149362 (cells),50.5% placed; 54.4% final,closure.rst
 base rebuild top first placement,btag_top,3_place (stopped in the tree stage),62c49f9,0.013,0.000,0.143 (ideal),not run,not run,3371294 (design),event number to queue head event 11.4 ns,closure.rst
-base rebuild top from synthesis,btag_top,5_3_eco (round 1 done; round 2 routing at landing; no clk balance in either),7bbb4b0,-0.619 (after round 1),-4.103,0.045 (ff),0,0 markers after routing,not measured,place +0.512; grt -0.008; not signed off,closure.rst
+base rebuild top from synthesis,btag_top,5_3_eco (round 1 done; stopped while routing round 2; no clk balance in either),7bbb4b0,-0.619 (after round 1),-4.103,0.045 (ff),0,0 markers after routing,not measured,place +0.512; grt -0.008; not signed off,closure.rst

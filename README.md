@@ -81,7 +81,7 @@ The two-track tag rule was first made as a metal-only change of the routed top, 
 
 Closed: the specification with the mended cone side, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, the bench at 3, 4 and 5 cones an engine, scan at both levels with the top's chains through the engines and the scan enable timed in the shift mode, the engine rebuilt from an empty build folder and signed off with its project checks, and, for release 1.2, both levels signed off with every project check. The closure work and its builds are in the closure record (`runs/closure.rst`, Seventh pass for the rebuild).
 
-Open: the rebuilt top. It routed with no marker, and its first post-route round left setup at -0.619 ns at ss on the path from the sequencer's event number through the set test of engine 0's loader into its queue's head event (`u_sequencer.event_number[3]` to `cone_lane[0].u_queue.head_event[2]`), with the sequencer's clock about 0.6 ns later than the queue's. Neither of the first two rounds balanced `clk`. Each round's slew repair split the spine's clock net again (round 2 also the root's), and the balance leaves every group behind a net that its round changed to the next round, so both rounds left all 1,478 groups and engine pins as they were and only took out delay cells (167 and 107). Rounds 3 and 4 do not balance `clk`, so this build's final top will keep that spread (groups from 3.876 to 5.954 ns at ss after round 2's removal, against a target of 5.447 ns). The build was still routing its second round when this was written, and the stop ends it. The top's sign-off and the project checks that need it (flat timing and clock limits through both levels, the bus plan, the drop through both levels, the top's floorplan, scan and broadcast latency) have not run on the rebuild. `signoff/pending` lists nothing, because no sign-off of the rebuilt top has run.
+Open: the rebuilt top. It routed with no marker, and its first post-route round left setup at -0.619 ns at ss on the path from the sequencer's event number through the set test of engine 0's loader into its queue's head event (`u_sequencer.event_number[3]` to `cone_lane[0].u_queue.head_event[2]`), with the sequencer's clock about 0.6 ns later than the queue's. Neither of the first two rounds balanced `clk`. Each round's slew repair split the spine's clock net again (round 2 also the root's), and the balance leaves every group behind a net that its round changed to the next round, so both rounds left all 1,478 groups and engine pins as they were and only took out delay cells (167 and 107). Rounds 3 and 4 do not balance `clk`, so this build's final top will keep that spread (groups from 3.876 to 5.954 ns at ss after round 2's removal, against a target of 5.447 ns). The build was stopped while routing its second round, since it cannot close this way. The top's sign-off and the project checks that need it (flat timing and clock limits through both levels, the bus plan, the drop through both levels, the top's floorplan, scan and broadcast latency) have not run on the rebuild. `signoff/pending` lists nothing, because no sign-off of the rebuilt top has run.
 
 Weaknesses and what was not run:
 
