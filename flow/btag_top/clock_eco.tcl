@@ -113,15 +113,35 @@ foreach name [dict keys $::masters] {
     dict set ::clock_eco_known [string map {\\ ""} $name] 1
 }
 
-# Round 2 balances clk once more, to round 1's target
-# Round 1 leaves the groups behind nets that its slew repair changed (below)
-# to round 2, which reads them extracted. Round 1 writes its targets here.
+# Each clock keeps the target of the first round that balanced it
+# A round balances a clock only where most of its groups and engines are
+# timed on extracted wire. On the base rebuild, the slew repair of rounds 1
+# and 2 split the core clock's spine, so every group below it read early
+# in both, and round 1's target, set from those early arrivals, let both
+# rounds take out delay cells (167 and 107) that no round put back. A later
+# round keeps the target, so that it delays only the groups left behind.
+# Each line of the file holds a clock, its target and the round that set it;
+# a round reads only the lines of the rounds before it, and round 1 none.
 set targets_file $build_dir/5_3_eco_clock_targets.txt
-if {$round == 1} {
-    file delete $targets_file
-} elseif {$round == 2} {
-    set ::clock_eco_clocks [lsort -unique [concat $::clock_eco_clocks clk]]
+set targets {}
+set kept {}
+if {$round > 1 && [file exists $targets_file]} {
+    set file [open $targets_file]
+    foreach line [split [read $file] "\n"] {
+        if {[llength $line] == 3 && [lindex $line 2] < $round} {
+            dict set targets [lindex $line 0] [lindex $line 1]
+            lappend kept $line
+        } elseif {[llength $line]} {
+            error "clock eco: unexpected line in $targets_file: $line"
+        }
+    }
+    close $file
 }
+set file [open $targets_file w]
+foreach line $kept {
+    puts $file $line
+}
+close $file
 foreach clock_name $::clock_eco_clocks {
 
     # Read the engine's latency from its slow-corner view
@@ -261,19 +281,17 @@ foreach clock_name $::clock_eco_clocks {
             set top_floor [expr {max($top_floor, $mean - [path_delay [clock_input $name]])}]
         }
     }
-    set clock_target [expr {max($engine_floor, $top_floor - ($engine_high - $engine_low) / 2)}]
-    if {$round == 1} {
+    if {[dict exists $targets $clock_name]} {
+        set clock_target [dict get $targets $clock_name]
+        puts [format "clock eco: $clock_name: target %.3f ns kept from an earlier round" $clock_target]
+    } elseif {2 * [dict size $stale] > [dict size $means]} {
+        puts "clock eco: $clock_name: [dict size $stale] of [dict size $means] groups and engines behind nets changed in this round, clock left to the next round"
+        continue
+    } else {
+        set clock_target [expr {max($engine_floor, $top_floor - ($engine_high - $engine_low) / 2)}]
         set file [open $targets_file a]
-        puts $file "$clock_name $clock_target"
+        puts $file [list $clock_name $clock_target $round]
         close $file
-    } elseif {$clock_name eq "clk"} {
-        set file [open $targets_file]
-        set targets [read $file]
-        close $file
-        if {![dict exists $targets clk]} {
-            error "clock eco: no clk target from round 1 in $targets_file"
-        }
-        set clock_target [dict get $targets clk]
     }
 
     # Shorten delay chains that hold subtrees late
@@ -423,5 +441,6 @@ foreach clock_name $::clock_eco_clocks {
     } else {
         puts "clock eco: $clock_name: none delayed, every group and engine is behind a net changed in this round"
     }
-    puts "clock eco: $clock_name: [dict size $stale] groups and engines behind nets changed in this round left as they are: [lsort [dict keys $stale]]"
+    set stale_names [lsort [dict keys $stale]]
+    puts "clock eco: $clock_name: [dict size $stale] groups and engines behind nets changed in this round left as they are[expr {[llength $stale_names] ? {, first: } : {}}][lrange $stale_names 0 19]"
 }

@@ -53,8 +53,8 @@ global_route -start_incremental
 # that brings the net to 80% of the limit, timed on the same extracted
 # wires, which a resized cell keeps. Where no size reaches that, the top
 # keeps the strongest and adds a repeater on the wire. A clock buffer that is
-# already the largest is split instead: copies of it, halfway to its far
-# loads, drive them, since a buffer behind it would only add delay.
+# already the largest is split instead: copies of it beside it drive its far
+# loads, since a buffer behind it would only add delay.
 set slew_limit [dict get {btag_engine 1.5 btag_top 0.75} $level]
 set slew_threshold [expr {0.9 * $slew_limit}]
 set slew_target [expr {0.8 * $slew_limit}]
@@ -142,10 +142,17 @@ foreach violation $violations {
     set final_master [get_property $inst ref_name]
     if {$final_master eq "sky130_fd_sc_hd__clkbuf_16"} {
         # Split the loads: each load beyond half the distance to the
-        # farthest gets a copy of the driver halfway to it, fed from the
+        # farthest gets a copy of the driver beside it, fed from the
         # driver's input, so that its clock passes the same number of stages
-        # over half the wire. The ring clock's group buffers lie up to
+        # over a net of its own. The ring clock's group buffers lie up to
         # 1,300 um apart, so one copy for all far loads was not enough.
+        # Copies halfway to their loads put their input wire on the net
+        # above: on release 1.3's record build that gave a clock gate's
+        # output 1,000 um of wire (0.24 pF, 1.07 ns of slew), and on the
+        # base rebuild the root's net, once the spine's copies hung on it
+        # halfway to the outer engines, went over the limit in the next
+        # round, which split the root and the spine again. Beside the
+        # driver, a copy adds only its input pin to the net above.
         set box [$db_inst getBBox]
         set dx [expr {([$box xMin] + [$box xMax]) / 2}]
         set dy [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -167,20 +174,6 @@ foreach violation $violations {
             continue
         }
         set input_net [[$db_inst findITerm A] getNet]
-        # The copies hang on the driver's input net. Where a cell weaker
-        # than a clkbuf_16 drives that net, they stand beside the driver, so
-        # that the weak cell drives no long wire: on release 1.3's record
-        # build, copies halfway to their loads put 1,000 um of wire on a
-        # clock gate's output (0.24 pF, 1.07 ns of slew), and the groups
-        # below it ended 0.9 ns after the rest. A trial of round 1 with the
-        # copies beside the driver left no register later than 5.98 ns.
-        set beside 0
-        foreach input_iterm [$input_net getITerms] {
-            if {[$input_iterm isOutputSignal]
-                && [[[$input_iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
-                set beside 1
-            }
-        }
         set copies 0
         foreach entry $loads {
             lassign $entry distance iterm lx ly
@@ -193,11 +186,7 @@ foreach violation $violations {
             if {$copy eq "NULL"} {
                 error "eco: cannot create $name"
             }
-            if {$beside} {
-                $copy setLocation $dx $dy
-            } else {
-                $copy setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
-            }
+            $copy setLocation $dx $dy
             $copy setPlacementStatus PLACED
             [$copy findITerm A] connect $input_net
             set copy_net [odb::dbNet_create $block ${name}_net]
@@ -214,8 +203,37 @@ foreach violation $violations {
             lappend ::clock_eco_nets [$copy_net getName]
             incr copies
         }
+        # Each antenna diode follows the load nearest to it. Left on the
+        # driver's net, the route stage's diodes beside the outer engines'
+        # branch buffers kept the spine's whole wire there on the base
+        # rebuild, and the next round split the spine again.
+        set moved 0
+        foreach iterm [$db_net getITerms] {
+            if {![string match "*__diode_*" [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set db [[$iterm getInst] getBBox]
+            set ix [expr {([$db xMin] + [$db xMax]) / 2}]
+            set iy [expr {([$db yMin] + [$db yMax]) / 2}]
+            set nearest ""
+            set best 1e30
+            foreach entry $loads {
+                lassign $entry distance load lx ly
+                set gap [expr {abs($lx - $ix) + abs($ly - $iy)}]
+                if {$gap < $best} {
+                    set best $gap
+                    set nearest $load
+                }
+            }
+            if {$nearest ne "" && [$nearest getNet] ne $db_net} {
+                set target_net [$nearest getNet]
+                $iterm disconnect
+                $iterm connect $target_net
+                incr moved
+            }
+        }
         lappend ::clock_eco_nets [$db_net getName] [$input_net getName]
-        puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, $copies of [llength $loads] loads split to copies [expr {$beside ? {beside it} : {halfway}}]"
+        puts "eco: [get_full_name $pin] slew [format %.3f [net_slew $net]] ns, $copies of [llength $loads] loads split to copies beside it, $moved diodes moved with them"
         incr split
     } elseif {[regexp {__sdlclkp_} $final_master]} {
         # A clock gate drives its loads through a clkbuf_16 beside it
@@ -288,8 +306,9 @@ puts "eco: $sized drivers sized up, $buffered buffered, $split split"
 # Balance the top's clock trees on the extracted wires
 # This follows the slew repair, so that it balances the trees as they stay.
 # A net that the slew repair splits is timed without its wire until the
-# next round's extraction, so round 2 balances the ring clock once more.
-set ::clock_eco_clocks [dict get {1 {clk ring_clk} 2 ring_clk 3 {} 4 {}} $round]
+# next round's extraction, so rounds 2 and 3 balance both clocks again, and
+# round 4 only repairs.
+set ::clock_eco_clocks [dict get {1 {clk ring_clk} 2 {clk ring_clk} 3 {clk ring_clk} 4 {}} $round]
 if {$level eq "btag_top" && [llength $::clock_eco_clocks]} {
     source flow/btag_top/clock_eco.tcl
 
