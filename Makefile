@@ -90,7 +90,7 @@ build/%/5_3_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl $$(wildcard f
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 build/%/5_4_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl $$(wildcard flow/$$*/clock_eco.tcl flow/$$*/clock_util.tcl) build/%/5_3_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
-build/%/5_5_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl build/%/5_4_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+build/%/5_5_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl $$(wildcard flow/$$*/clock_eco.tcl flow/$$*/clock_util.tcl) build/%/5_4_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
 build/%/5_6_eco.stamp: flow/common/eco.tcl flow/common/extract.tcl build/%/5_5_eco.odb $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	@flow/common/stamp.sh $@ $(filter-out FORCE,$^) THREADS=$(THREADS)
@@ -150,6 +150,20 @@ build/%/5_6_eco.odb: build/%/5_6_eco.stamp
 	$(call extract,5_5_eco,tt_025C_1v80)
 	$(call extract,5_5_eco,ff_n40C_1v95)
 	$(call run,ECO_ROUND=4 openroad -no_init -exit flow/common/eco.tcl,5_6_eco)
+
+# The top's fourth round ends with a setup repair on its own extraction,
+# which writes the round's database in its place
+build/btag_top/5_6_eco.stamp: flow/btag_top/setup_eco.tcl
+build/btag_top/5_6_eco.odb: build/%/5_6_eco.odb: build/%/5_6_eco.stamp
+	$(call extract,5_5_eco,ss_100C_1v60)
+	$(call extract,5_5_eco,tt_025C_1v80)
+	$(call extract,5_5_eco,ff_n40C_1v95)
+	$(call run,ECO_ROUND=4 openroad -no_init -exit flow/common/eco.tcl,5_6_eco)
+	mv build/$*/5_6_eco.odb build/$*/5_6_eco_round4.odb
+	$(call extract,5_6_eco_round4,ss_100C_1v60)
+	$(call extract,5_6_eco_round4,tt_025C_1v80)
+	$(call extract,5_6_eco_round4,ff_n40C_1v95)
+	$(call run,openroad -no_init -exit flow/btag_top/setup_eco.tcl,5_6_setup)
 
 # The final stage fills, writes the views and streams the GDS, then
 # extracts each corner and reports on the extracted wires

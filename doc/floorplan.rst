@@ -197,14 +197,14 @@ Clock trees
 #. The ring clock is built the same way: its node's registers form one region, and each engine's ring branch buffer also drives the lockup latch in front of that engine's ring chain, ``scan_lockup_8`` before engine 0 among them. That latch stands beside engine 0, 1,300 um from the ring node. In the ring region, as it was up to release 1.1, it stretched the region's group buffer across the die, whose slew the post-route repair then split. Its trunk rises from the south pin to the spine.
 #. Balancing runs inside each region first, then between the engine pins and the region heads. An engine pin counts with the engine's latency from its slow-corner view (the middle of the clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs). Early branches take as many clkbuf_8 cells, about 0.2 ns each at the slow corner, as bring them within 0.1 ns of the latest branch at the start. A branch's delay cells go to the least filled 25 um square within 25 um of its pin (Placement density). The balance runs once on placement parasitics and again after a global route on its parasitics, because placement misjudged the spread of the south region.
 #. Setup is repaired in functional mode, and hold with the shift enable free, at every corner.
-#. After routing, the repair stage balances both clocks again on the extracted wires, with the sign-off rules (``flow/btag_top/clock_eco.tcl``): ``clk`` with the engines' ``clk`` pins, and ``ring_clk`` with their ``ring_clk`` pins, in the first repair round. The second round balances ``ring_clk`` once more, on the extraction of the first, because a net that the first round's slew repair splits is timed without its wire until then. Each group of registers on one driver, and each engine pin, is brought to one target by taking out delay cells that hold it late and adding clkbuf_8 cells ahead of it where it is early. The target is as low as the tree allows: the latest group's arrival with all its removable delays taken out, less half the engines' own spread, or the engines' own floor where that is later.
+#. After routing, the repair stage balances both clocks again on the extracted wires, with the sign-off rules (``flow/btag_top/clock_eco.tcl``): ``clk`` with the engines' ``clk`` pins, and ``ring_clk`` with their ``ring_clk`` pins, in the first three repair rounds. A net that a round's slew repair splits is timed without its wire until the next round's extraction, so a group or engine below such a net is left to the next round, and a clock whose groups and engines mostly lie below such nets is left whole to the next round. The first round that balances a clock fixes its target, and the later rounds bring the groups left behind to it. Each group of registers on one driver, and each engine pin, is brought to one target by taking out delay cells that hold it late and adding clkbuf_8 cells ahead of it where it is early. The target is as low as the tree allows: the latest group's arrival with all its removable delays taken out, less half the engines' own spread, or the engines' own floor where that is later.
 
 The flow's reports of the tree (``4_cts_clock.txt``) come from a session with all three corners loaded, which gives a macro's internal latency from the slow corner's view at every corner. They read the registers' spread correctly at the slow corner only. The project's flat timing check, one session a corner, gives the figures that count.
 
 Routing and finish
 ------------------
 
-Both levels route with ``flow/common/route.tcl``: global routing with layer adjustments of 0.3, 0.3, 0.2, 0.15 and 0.15 from met1 up, repair of slew, load, setup and hold on global-route parasitics, antenna repair with a 30% ratio margin, then detailed routing at a fixed thread count, with up to three rounds of antenna repair. ``flow/common/eco.tcl`` repairs the routed database: it reads a SPEF that ``flow/common/extract.tcl`` writes in a session of its own, sizes up every driver over 90% of the 1.5 ns slew limit, and routes the touched nets again. ``flow/common/finish.tcl`` fills the rows and the metal layers (met1 to met4 for the engine, met1 to met5 for the top), extracts the parasitics and streams the GDS, which for the top takes in the SRAMs' and the engine's layouts.
+Both levels route with ``flow/common/route.tcl``: global routing with layer adjustments of 0.3, 0.3, 0.2, 0.15 and 0.15 from met1 up, repair of slew, load, setup and hold on global-route parasitics, antenna repair with a 30% ratio margin, then detailed routing at a fixed thread count, with up to three rounds of antenna repair. ``flow/common/eco.tcl`` repairs the routed database: it reads a SPEF that ``flow/common/extract.tcl`` writes in a session of its own, sizes up every driver over 90% of the level's slew limit (1.5 ns in the engine, 0.75 ns at the top), balances the top's clocks, repairs hold, and routes the touched nets again, in four rounds. At the top, ``flow/btag_top/setup_eco.tcl`` then sizes up the drivers of the paths that still miss setup at any corner, with 0.1 ns to spare, on the fourth round's extraction, repairs the hold that this costs, and routes the touched nets again. The setup repair only resizes cells, since a new buffer's net would be timed without wire. ``flow/common/finish.tcl`` fills the rows and the metal layers (met1 to met4 for the engine, met1 to met5 for the top), extracts the parasitics and streams the GDS, which for the top takes in the SRAMs' and the engine's layouts.
 
 Running
 -------

@@ -1,0 +1,118 @@
+# Setup repair on the top's routed database, after the fourth repair round
+# The top's worst path runs from the sequencer's event number through each
+# cone lane's loader into its queue's head event, across the die twice.
+# On the base rebuild it missed setup at ss by 0.326 ns after the first
+# repair round, with the two clocks only 0.066 ns apart: the loss is the 5%
+# derate on the 5.4 ns of clock path that the two ends do not share, and
+# balancing cannot remove it. The data path, 10 ns long, has drivers whose
+# output slews reach 0.4 to 0.57 ns. This stage sizes them up on the
+# extracted wires of round 4, repairs the hold that this costs, and routes
+# the touched nets again. Only sizing is allowed: a resized cell keeps its
+# nets' extracted parasitics, while a new buffer's net would be timed
+# without wire, and a pin swap would change connections that the routing
+# below does not redo.
+
+set build_dir build/$::env(LEVEL)
+set reports $build_dir/reports
+set from_stage 5_6_eco_round4
+set to_stage 5_6_eco
+set load_from $build_dir/$from_stage.odb
+
+set ::clock_tree_built 1
+source flow/common/load.tcl
+source flow/common/checks.tcl
+source flow/common/corner_reports.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/${from_stage}_$corner.spef
+}
+report_corners 5_6_setup_before $reports
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Size up the drivers of the failing paths, with 0.1 ns to spare for
+# sign-off's own extraction, then repair hold with the shift enable free,
+# as the repair rounds do
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp -verbose
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Legalize only the new and resized cells, with a site clear on each side
+# This and the routing below repeat the end of flow/common/eco.tcl.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+puts "setup eco: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
+
+if {[llength $changed]} {
+    foreach inst [$block getInsts] {
+        if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -instances [get_cells [lmap inst $changed {string map {\\ {}} [$inst getName]}]] -left 1 -right 1
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+
+    # Route the touched nets again, and repair the antennas that they break
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/${to_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -diode_only
+        detailed_route -output_drc $reports/${to_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+        incr rounds
+    }
+    set file [open $reports/${to_stage}_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    set file [open $reports/${to_stage}_drc_count.txt w]
+    puts $file $markers
+    close $file
+} else {
+    # Round 4's count stands where nothing was routed again
+    global_route -end_incremental
+    set file [open $reports/${to_stage}_drc_count.txt]
+    set markers [string trim [read $file]]
+    close $file
+}
+puts "setup eco: $markers markers after routing"
+
+if {![design_is_routed]} {
+    error "setup eco: some nets are not routed"
+}
+global_connect
+check_supplies
+write_db $build_dir/$to_stage.odb
