@@ -1,4 +1,5 @@
 # Setup repair on the top's routed database, after the fourth repair round
+# It first gives the engines' shift enables a tree of their own (below).
 # The top's worst path runs from the sequencer's event number through each
 # cone lane's loader into its queue's head event, across the die twice.
 # On the base rebuild it missed setup at ss by 0.326 ns after the first
@@ -37,6 +38,66 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Feed the engines' shift enables by a tree of their own
+# The placement's repair buffered the shift enable as one chain of some 45
+# buffers from the port, each driving a row of scan flops and the next, and
+# engine 0's pin hangs at its end: 16.4 ns from the port at ss. Flat timing
+# of the base rebuild's first final top, in the shift mode at ss, then missed
+# the one-period bound from the enable into engine 0's ring_clk flops by
+# 0.925 ns, while sign-off, which reads the engine's timing model, passed.
+# The engines' four pins now hang on buf_16 repeaters from the port's
+# buffer: two up from the port to the strip under the engines, then one for
+# each pair of engines, about 1,500 um apart at most.
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set enable_buffer [$iterm getInst]
+    }
+}
+set enable_net [[$enable_buffer findITerm X] getNet]
+set port_box [$enable_buffer getBBox]
+set port_x [ord::dbu_to_microns [$port_box xMin]]
+set port_y [ord::dbu_to_microns [$port_box yMin]]
+set engine_pins {}
+foreach engine {0 1 2 3} {
+    lappend engine_pins [[$block findInst u_engine_$engine] findITerm scan_en]
+}
+set pin_y [ord::dbu_to_microns [[[lindex $engine_pins 0] getBBox] yMin]]
+set pin_x {}
+foreach iterm $engine_pins {
+    lappend pin_x [ord::dbu_to_microns [[$iterm getBBox] xMin]]
+}
+set enable_old_nets {}
+proc enable_repeater {name x y input_net} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm X] connect $net
+    foreach supply {VPWR VPB} {
+        [$inst findITerm $supply] connect [$block findNet VPWR]
+    }
+    foreach supply {VGND VNB} {
+        [$inst findITerm $supply] connect [$block findNet VGND]
+    }
+    return $net
+}
+set row_y [expr {$pin_y - 30.0}]
+set rise_net [enable_repeater scan_en_rise $port_x [expr {($port_y + $row_y) / 2}] $enable_net]
+set spine_net [enable_repeater scan_en_spine $port_x $row_y $rise_net]
+foreach {side first second} {west 0 1 east 2 3} {
+    set x [expr {([lindex $pin_x $first] + [lindex $pin_x $second]) / 2}]
+    set side_net [enable_repeater scan_en_$side $x $row_y $spine_net]
+    foreach engine [list $first $second] {
+        set iterm [lindex $engine_pins $engine]
+        lappend enable_old_nets [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $side_net
+    }
+}
+puts "setup eco: the engines' shift enables moved to their own repeaters, from nets $enable_old_nets"
+
 # Size up the drivers of the failing paths, with 0.1 ns to spare for
 # sign-off's own extraction, then repair hold with the shift enable free,
 # as the repair rounds do
@@ -63,6 +124,9 @@ foreach inst $changed {
             dict set nets [$net getName] $net
         }
     }
+}
+foreach name $enable_old_nets {
+    dict set nets $name [$block findNet $name]
 }
 puts "setup eco: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
 
