@@ -46,8 +46,8 @@ global_route -start_incremental
 # the one-period bound from the enable into engine 0's ring_clk flops by
 # 0.925 ns, while sign-off, which reads the engine's timing model, passed.
 # The engines' four pins now hang on buf_16 repeaters from the port's
-# buffer: two up from the port to the strip under the engines, then one for
-# each pair of engines, about 1,500 um apart at most.
+# buffer: two up from the port to the strip under the engines, then along
+# the strip to one for each pair of engines, at most 1,000 um apart there.
 foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
         set enable_buffer [$iterm getInst]
@@ -88,7 +88,16 @@ set rise_net [enable_repeater scan_en_rise $port_x [expr {($port_y + $row_y) / 2
 set spine_net [enable_repeater scan_en_spine $port_x $row_y $rise_net]
 foreach {side first second} {west 0 1 east 2 3} {
     set x [expr {([lindex $pin_x $first] + [lindex $pin_x $second]) / 2}]
-    set side_net [enable_repeater scan_en_$side $x $row_y $spine_net]
+    # A side more than 1,000 um from the spine's repeater gets repeaters
+    # between them: on the first try, 1,470 um of wire to the west side and
+    # 210 um to the east gave the west repeater's input 0.911 ns of slew at
+    # ss, over the 0.75 ns limit.
+    set side_net $spine_net
+    set steps [expr {int(ceil(abs($x - $port_x) / 1000.0))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set side_net [enable_repeater scan_en_${side}_$step [expr {$port_x + ($x - $port_x) * $step / $steps}] $row_y $side_net]
+    }
+    set side_net [enable_repeater scan_en_$side $x $row_y $side_net]
     foreach engine [list $first $second] {
         set iterm [lindex $engine_pins $engine]
         lappend enable_old_nets [[$iterm getNet] getName]
