@@ -39,3 +39,7 @@ release 1.3 record build top with the post-route split of commit 7399985,btag_to
 base rebuild engine (make -j2 signoff from an empty folder at 34cd47a),btag_engine,6_final (SIGNOFF PASS 28 checks after --record and the shift-mode crossing entry),62c49f9,0.945,0.000,0.057 (ff),0,0,149362 (cells),50.5% placed; 54.4% final,closure.rst
 base rebuild top first placement,btag_top,3_place (stopped in the tree stage),62c49f9,0.013,0.000,0.143 (ideal),not run,not run,3371294 (design),event number to queue head event 11.4 ns,closure.rst
 base rebuild top from synthesis,btag_top,5_3_eco (round 1 done; stopped while routing round 2; no clk balance in either),7bbb4b0,-0.619 (after round 1),-4.103,0.045 (ff),0,0 markers after routing,not measured,place +0.512; grt -0.008; not signed off,closure.rst
+base rebuild engine signed off beside the project folder (commit fdb6223),btag_engine,6_final (SIGNOFF PASS 29 checks; lock compared),62c49f9,0.945,0.000,0.057 (ff),0,0,149362 (cells),50.5% placed; 54.4% final,closure.rst
+base rebuild top with the balance of commit 0b40c07 and the setup stage of commit fdb6223,btag_top,6_final (SIGNOFF PASS 30 checks in its --record run; flat shift setup -0.925 ns; floorplan check fails),7bbb4b0,0.076,0.000,0.057 (ff),0,0,534144 (cells),47.1% placed; densest placed square 80.9%,closure.rst
+base rebuild top with the shift-enable tree of commit 5442bab,btag_top,6_final (SIGNOFF FAIL: electrical; flat timing passes),7bbb4b0,0.058,0.000,0.057 (ff),0,0,not recorded,47.1% placed,closure.rst
+base rebuild top at commit ec083a6,btag_top,6_final (SIGNOFF PASS 30 checks in its --record run; flat timing passes; floorplan check fails),7bbb4b0,0.074,0.000,0.057 (ff),0,0,534280 (cells),47.1% placed; densest placed square 80.9%,closure.rst

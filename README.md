@@ -2,11 +2,11 @@
 
 Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor chip. It pairs a 48-bit track stream with a 32-bit calorimeter cone stream event by event, corrects each track's impact parameter for the beam spot with a pipelined CORDIC, scales it by its resolution, looks up the log-probabilities of its significance, and broadcasts it to four hardened cone engines. Each engine gathers the tracks inside its cones, keeps the 16 most significant of each cone, and returns the sums from which the top tags every cone and sends one 32-bit decision per event. It runs at 80 MHz in sky130hd, sustains one track a cycle, and decides 13 cycles after an event's last track leaves its buffer.
 
-![Routed top level after its first post-route round, base rebuild](runs/btag_top_5_3_eco.png)
+![Final top level, base rebuild at commit ec083a6](runs/btag_top_6_final.png)
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-Release 1.2 is the signed-off release. Both levels are being rebuilt from an empty build folder with RTL that carries the mended cone side (each engine loads all of an event's queued cones in one edge, and the event record queue holds 32 records) and the two-track tag rule, which until now was a metal-only change. In that build the engine is signed off (SIGNOFF PASS, 28 checks) and passes its project checks. The top was routed with no marker and was in its post-route rounds when this was written: it is neither closed nor signed off, and its last figures miss setup at ss by 0.619 ns on one path (Status). The table below gives the engine's figures from the rebuild and, for the top, the release 1.2 build's where the rebuild has none yet.
+Both levels were rebuilt from an empty build folder with RTL that carries the mended cone side (each engine loads all of an event's queued cones in one edge, and the event record queue holds 32 records) and the two-track tag rule, which until then was a metal-only change. Both levels of that build are signed off (SIGNOFF PASS, the engine with 29 checks and the top with 30) and pass flat timing in every mode and corner. One project check misses: the top's floorplan check, whose placed utilization is 47.1% against 46% within one point and whose densest placed 50 um square is 80.9% against 80% (Status). Release 1.2 remains the last tagged release.
 
 ## Outline
 
@@ -19,33 +19,34 @@ The specification derives both outlines (Floorplan, Outline) from the first plac
 
 ## Targets and results
 
-Engine figures come from the base rebuild: `make -j2 signoff` (`THREADS=8`) from an empty build folder in a clean checkout of commit 34cd47a, whose engine flow inputs are those of every later commit; the sign-off that passed ran in the same checkout at commit dfee46b, after the figures were recorded (closure record, Seventh pass). Top figures marked 1.2 come from the release 1.2 build (`make -j2 signoff` in a clean checkout of commit 73b665d, RTL of commit db50580) and describe that design, not the rebuilt one. Timing figures are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns of setup uncertainty unless a corner is named, on the sign-off runs' extracted parasitics. Paths through the SRAMs rest on their typical-only views and are estimates.
+Figures come from the base rebuild: `make -j2 signoff` (`THREADS=8`) from an empty build folder in a clean checkout of commit 34cd47a, continued through commit ec083a6, whose flow files the later commits do not change; make's content stamps reran only the stages whose inputs changed, and the last stages ran on a copy of that build folder (closure record, Seventh and Eighth passes). Sign-off and the project checks ran at commit ec083a6 in a clean checkout beside the project folder; the engine's sign-off ran at commit fdb6223 on the same engine layout. Timing figures are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns of setup uncertainty unless a corner is named, on the sign-off runs' extracted parasitics. Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; the rebuild's first run failed `crossings` and `record`, mended in commits d08d1dd and 126d798 | `make signoff`, `runs/signoff_btag_engine.txt`, `runs/signoff_btag_engine_record.txt` |
-| Top sign-off | SIGNOFF PASS | not run on the rebuilt top, which is not closed; 1.2: SIGNOFF PASS, 31 checks | `runs/signoff_btag_top.txt` (1.2) |
-| Top setup and hold | slack >= 0 | rebuilt top after its first post-route round: setup -0.619 ns at ss, hold +0.045 ns at ff, on the flow's extraction; 1.2: +0.541 ns flat | `build/btag_top/reports/5_4_eco_before_corners.txt` |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/btag_engine.toml`, `runs/signoff_btag_engine.txt` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in the run that recorded the rebuilt top's figures; PLAIN_ROW | `signoff run signoff/btag_top.toml --record`, `runs/signoff_btag_top.txt` |
+| Top setup and hold | slack >= 0 | +0.074 ns, +0.057 ns at ff | top sign-off `slack` |
+| Flat setup and hold through both levels | slack >= 0 in every mode | functional +0.074 ns, hold +0.057 ns at ff; shift mode +5.796 ns, hold +0.057 ns at ff | `make check-flat-timing` |
 | Engine alone, setup and hold | slack >= 0 | +0.945 ns, +0.057 ns at ff (sign-off and flat timing alike) | engine sign-off, `make check-flat-timing-engine` |
 | Engine clock insertion and skew | at most 6.0 ns and 0.7 ns | `clk` 2.728 ns and 0.285 ns at ss, `ring_clk` 1.167 ns and 0.029 ns | `make check-flat-timing-engine` |
-| Clock insertion and skew through both levels | at most 6.0 ns and 0.7 ns | not run on the rebuild; 1.2: `clk` 5.808 ns and 0.532 ns at ss | `make check-flat-timing` |
-| Port budgets, bus plan | project's budgets | not run on the rebuild; 1.2: all 36 rows hold | `make check-bus-plan` |
-| Static IR drop | 3% per rail (top 2%, engine 1%) | the engine passes sign-off's `ir`; through both levels not run on the rebuild | sign-off `ir`, `make check-ir` |
-| Engine power on the workload | | 6.81 mW | sign-off `power` |
-| Engine DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Clock insertion and skew through both levels | at most 6.0 ns and 0.7 ns | `clk` 5.538 ns and 0.497 ns, `ring_clk` 2.961 ns and 0.277 ns | `make check-flat-timing` |
+| Port budgets, bus plan | project's budgets | all 36 rows hold | `make check-bus-plan` |
+| Static IR drop | 3% per rail (top 2%, engine 1%) | VPWR 0.046%, VGND 0.026% through both levels; both levels pass sign-off's `ir` | sign-off `ir`, `make check-ir` |
+| Power on the workload |  | engine 6.81 mW, top 125.09 mW with its four engines | sign-off `power` |
+| DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | Engine die area | at most 290,000 um2 | 289,952 um2 | sign-off `goals` |
 | Engine utilization | 50% placed, within one point | 50.5% placed, 54.4% final | `make check-floorplan-btag_engine` |
-| Engine densest 50 um square, placed | at most 80% (project's limit) | 67.7% placed, 86.1% final (reported) | `make check-floorplan-btag_engine` |
-| Top utilization over its own core | 46% placed, within one point | not run on the rebuild; 1.2: 46.1% placed | `make check-floorplan-btag_top` |
-| Scan shift through every chain | all bits | the engine's 3 chains pass on the rebuild; the top's not run | `make check-scan` |
+| Top utilization over its own core | 46% placed, within one point | 47.1% placed, a miss | `make check-floorplan-btag_top` |
+| Densest 50 um square, placed | at most 80% (project's limit) | engine 67.7% (86.1% final); top 80.9%, a miss (91.4% final) | `make check-floorplan-btag_engine`, `make check-floorplan-btag_top` |
+| Scan shift through every chain | all bits | every chain of both levels | `make check-scan` |
 | Four-state reset | no unknown control output | passes on the RTL (1,378 samples, 0 unknown) | `make check-fourstate` |
 | Bench at every cone count | every run passes | `cones_lead` and `workload` pass at 3, 4 and 5 cones an engine | `make check-cone-sizes` |
 | Sustained throughput | 1 track a cycle | 1.000000 | bench run `test=workload` |
 | Decision latency | at most 41 cycles | 13 cycles in every run | bench, all runs |
-| Broadcast latency | equal for all engines, at most 5 | not run on the rebuild; 1.2: 2 cycles for each engine | `make check-broadcast-latency` |
+| Broadcast latency | equal for all engines, at most 5 | 2 cycles for each engine | `make check-broadcast-latency` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | top 27 of 30 and 18 of 20, engine 30 of 30 and 19 of 20 | sign-off `mutants` |
-| Engine cells | about 17,000 | 15,380 at three cones an engine | synthesis of the rebuild |
+| Cells after synthesis | engine about 17,000 | engine 15,380, top 44,575 without its engines | sign-off `record` |
 
 ## Building and testing
 
@@ -79,20 +80,24 @@ The two-track tag rule was first made as a metal-only change of the routed top, 
 
 ## Status
 
-Closed: the specification with the mended cone side, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, the bench at 3, 4 and 5 cones an engine, scan at both levels with the top's chains through the engines and the scan enable timed in the shift mode, the engine rebuilt from an empty build folder and signed off with its project checks, and, for release 1.2, both levels signed off with every project check. The closure work and its builds are in the closure record (`runs/closure.rst`, Seventh pass for the rebuild).
+Closed: the specification with the mended cone side, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, the bench at 3, 4 and 5 cones an engine, scan at both levels with the top's chains through the engines and the scan enable timed in the shift mode, and both levels rebuilt from an empty build folder, closed in every mode and corner, and signed off, with the project's checks on the final layouts. The closure work and its builds are in the closure record (`runs/closure.rst`, Seventh and Eighth passes for the rebuild).
 
-Open: the rebuilt top. It routed with no marker, and its first post-route round left setup at -0.619 ns at ss on the path from the sequencer's event number through the set test of engine 0's loader into its queue's head event (`u_sequencer.event_number[3]` to `cone_lane[0].u_queue.head_event[2]`), with the sequencer's clock about 0.6 ns later than the queue's. Neither of the first two rounds balanced `clk`. Each round's slew repair split the spine's clock net again (round 2 also the root's), and the balance leaves every group behind a net that its round changed to the next round, so both rounds left all 1,478 groups and engine pins as they were and only took out delay cells (167 and 107). Rounds 3 and 4 do not balance `clk`, so this build's final top will keep that spread (groups from 3.876 to 5.954 ns at ss after round 2's removal, against a target of 5.447 ns). The build was stopped while routing its second round, since it cannot close this way. The top's sign-off and the project checks that need it (flat timing and clock limits through both levels, the bus plan, the drop through both levels, the top's floorplan, scan and broadcast latency) have not run on the rebuild. `signoff/pending` lists nothing, because no sign-off of the rebuilt top has run.
+Open: the top's utilization over its own core is 47.1% placed against 46% within one point, and its densest placed 50 um square is 80.9% against the project's 80%, so `make check-floorplan-btag_top` fails. The mended cone side added cells to the same floorplan, which was placed before either was measured; meeting the target takes a new floorplan and every stage after it. `signoff/pending` lists nothing: both levels reach SIGNOFF PASS, and the miss is not one of sign-off's items.
 
 Weaknesses and what was not run:
 
-- The loop from the sequencer's exit decision to each engine's loader and back to the queue crosses the die twice; it is the rebuilt top's worst path from placement on (+0.512 ns at placement, -0.008 ns after global route). No RTL or placement change for it has been tried beyond commit 7bbb4b0, which took its first form from +0.013 to +0.512 ns at placement.
-- The top's first post-route round took 83 minutes, four detailed routes for its antenna repair.
-- The post-route balance's rule for groups behind changed nets (commit 32234d4) leaves the whole clock to a later round whenever a round's slew repair splits a trunk net, and the repair splits the spine's net in every round on this layout. The balance then never runs for `clk`.
+- The loop from the sequencer's exit decision to each engine's loader and back to the queue crosses the die twice. It is the top's worst path from placement on; the setup stage after the fourth repair round sizes its drivers to reach +0.074 ns.
+- The setup stage (`flow/btag_top/setup_eco.tcl`) repeats the legalization and routing of the repair rounds (`flow/common/eco.tcl`), because folding them into one file would have rerun every round of this build. It also gives the engines' shift enables their own repeaters, because the placement's repair had buffered the enable as one chain of some 45 buffers; the top's own scan flops stay on that chain.
+- Sign-off's `slack` passed the shift enable's path into engine 0 when flat timing missed it by 0.925 ns (closure record, Eighth pass); why the engine's timing model passed it was not traced.
+- The top's first post-route round took 77 minutes, three detailed routes for its antenna repair among them, and every round reruns the router's first passes.
+- The spine's clock net leaves the tree stage with 0.758 ns of slew at ss at its far loads, over the limit; the first repair round splits it, and the tree stage does not prevent it.
+- The final stages ran on copies of the build folder, each continued by make's content stamps; round 4's database was the same byte for byte in each.
+- The top's sign-off ran with `--record`, which wrote its figures; PLAIN_RUN
 - The spare registers are clocked: the engine's tree carries 7 more ungated leaves and 12 more delay cells than in release 1.2.
-- The engine's densest final square is 86.1% (the limit of 80% applies when placed).
 - The engine's clock tree walk (`flow/common/clock_tree.tcl`) stays apart from the top's (`flow/btag_top/clock_util.tcl`).
-- The engine's rebuild signed off from a checkout outside the project's parent folder, so sign-off's `lock` check had nothing to compare there (N/A); in the working checkout it passes.
 - The tag-rule tests in the bench come from the metal-only change's bench patch, whose author had seen the first lines of that change's RTL patch. The segments for the two cone-side faults were written without reading the mended RTL.
+- `make handoff` was not run on the rebuild.
+
 
 ## Releases
 
