@@ -17,17 +17,17 @@ third-round build,btag_engine,6_final (SIGNOFF PASS),db50580,1.116,0.000,0.057 (
 third-round build,btag_top,6_final (SIGNOFF FAIL: stale pending rows only),db50580,0.413 (flat),0.000,0.051 (ff),0,0,467298 (cells),46.1% placed; 47.8% final,closure.rst
 release 1.1 build,btag_engine,6_final (SIGNOFF PASS; --release PASS),db50580,1.116,0.000,0.057 (ff),0,0,147560 (cells),49.4% placed; 53.7% final,closure.rst
 release 1.1 build,btag_top,6_final (SIGNOFF PASS; --release PASS),db50580,0.413 (flat),0.000,0.051 (ff),0,0,467298 (cells),46.1% placed; 47.8% final,closure.rst
-tree stage with delay cells up to 75 um away (dropped),btag_top,4_cts,db50580,not recorded,not recorded,not recorded,not run,not run,not recorded,densest square 93% after the tree (a centre-binned probe, not the floorplan check); clk spread 0.887 ns,closure.rst
+tree stage with delay cells up to 75 um away (dropped),btag_top,4_cts,db50580,not recorded,not recorded,not recorded,not run,not run,not recorded,"densest square 93% after the tree (a centre-binned probe, not the floorplan check); clk spread 0.887 ns",closure.rst
 tree stage with delay cells within 25 um,btag_top,4_cts,db50580,not recorded,not recorded,not recorded,not run,not run,not recorded,densest square 93.3% after the tree; clk spread 0.596 ns,closure.rst
 release 1.2 build,btag_engine,6_final (SIGNOFF PASS),db50580,1.116,0.000,0.057 (ff),0,0,147560 (cells),49.4% placed; 53.7% final,closure.rst
 release 1.2 build,btag_top,6_final (SIGNOFF FAIL: record only; SIGNOFF PASS after --record),db50580,0.541 (flat),0.000,0.055 (ff),0,0,466731 (cells),46.1% placed; 47.8% final,closure.rst
 release 1.3 first spare build (ungated leaves split),btag_engine,6_final (SIGNOFF FAIL: electrical on scan_out[1] and [2]; record),1d676b0,1.387,0.000,0.057 (ff),0,0,150710 (cells),50.3% placed; densest final 85.9%; power 7.58 mW,closure.rst
 release 1.3 record build,btag_engine,6_final (SIGNOFF PASS after --record),db50580,0.866,0.000,0.059 (ff),0,0,149180 (cells),50.4% placed; 54.3% final; densest final 85.4%,closure.rst
 release 1.3 record build,btag_top,6_final (SIGNOFF FAIL: clocks on four spare clock pins; record),db50580,0.462 (flat),0.000,0.055 (ff),0,0,472040 (cells),46.2% placed; 47.9% final,closure.rst
-release 1.3 change routed with every other net held (dropped),btag_top_eco,2_route (scratch session on the base's 5_route),db50580,not run,not run,not run,not run,55 router markers after three rounds,not recorded,closure.rst
+release 1.3 change routed with every other net held (dropped),btag_top_eco,2_route (scratch session on the base's 5_route),db50580,not run,not run,not run,not run,55 router markers after three rounds,not recorded,not recorded,closure.rst
 release 1.3 record build change,btag_top_eco,6_final (SIGNOFF FAIL: slack; electrical; antenna; frozen layers; routing; clocks; record),db50580,-1.022,-1.022,0.055 (ff),0,0 router markers,472040 (cells),641 nets rerouted; 0 cells added,closure.rst
 release 1.3 record build top from its tree stage (far spare registers on own leaves),btag_top,6_final (SIGNOFF PASS after --record; flat clk insertion 6.335 ns over 6.0 ns; bus plan 2 hold-side rows),db50580,0.209 (flat),0.000,0.050 (ff),0,0,486619 (cells),46.2% placed; 48.3% final; densest final 95.5%,closure.rst
-release 1.3 change with other nets held as special wiring (trials; dropped),btag_top_eco,2_route (trials on the Fourth pass's base top),db50580,not run,not run,not run,not run,318 to 8289 router markers,not recorded,closure.rst
+release 1.3 change with other nets held as special wiring (trials; dropped),btag_top_eco,2_route (trials on the Fourth pass's base top),db50580,not run,not run,not run,not run,318 to 8289 router markers,not recorded,not recorded,closure.rst
 release 1.3 record build change of the Fifth pass,btag_top_eco,6_final (SIGNOFF OPEN: electrical; antenna; frozen layers; record),db50580,0.192,0.000,0.050 (ff),0,0 router markers,486619 (cells),122 unchanged nets moved on via3 to met5; 0 cells added,closure.rst
 release 1.3 change on met1 to met4 (trials on the Fifth pass's top),btag_top_eco,2_route (3 trials outside the build),db50580,not run,not run,not run,not run,0 router markers (27010 with jumper repair; stopped),not recorded,253 to 266 pins over the slew limit; 13 to 17 antenna nets,closure.rst
 release 1.3 record build top from its tree stage (far spares on their own branch),btag_top,6_final (SIGNOFF FAIL: clocks (input port skew); flat clk insertion 6.556 ns and skew 2.092 ns),db50580,0.327,0.000,0.050 (ff),0,0,479394 (cells),bus plan passes,closure.rst

@@ -6,7 +6,7 @@ Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor 
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-Both levels were rebuilt from an empty build folder with RTL that carries the mended cone side (each engine loads all of an event's queued cones in one edge, and the event record queue holds 32 records) and the two-track tag rule, which until then was a metal-only change. Both levels of that build are signed off (SIGNOFF PASS, the engine with 29 checks and the top with 30) and pass flat timing in every mode and corner. One project check misses: the top's floorplan check, whose placed utilization is 47.1% against 46% within one point and whose densest placed 50 um square is 80.9% against 80% (Status). Release 1.2 remains the last tagged release.
+Both levels were rebuilt from an empty build folder with RTL that carries the mended cone side (each engine loads all of an event's queued cones in one edge, and the event record queue holds 32 records) and the two-track tag rule, which until then was a metal-only change. Both levels of that build are signed off (SIGNOFF PASS, the engine with 29 checks and the top with 31) and pass flat timing in every mode and corner. One project check misses: the top's floorplan check, whose placed utilization is 47.1% against 46% within one point and whose densest placed 50 um square is 80.9% against 80% (Status). Release 1.2 remains the last tagged release.
 
 ## Outline
 
@@ -24,7 +24,7 @@ Figures come from the base rebuild: `make -j2 signoff` (`THREADS=8`) from an emp
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/btag_engine.toml`, `runs/signoff_btag_engine.txt` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in the run that recorded the rebuilt top's figures; PLAIN_ROW | `signoff run signoff/btag_top.toml --record`, `runs/signoff_btag_top.txt` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` comparing the figures that the run before recorded (SIGNOFF PASS, 30 checks) | `signoff run signoff/btag_top.toml`, `runs/signoff_btag_top.txt`; `--record` run: `runs/signoff_btag_top_record.txt` |
 | Top setup and hold | slack >= 0 | +0.074 ns, +0.057 ns at ff | top sign-off `slack` |
 | Flat setup and hold through both levels | slack >= 0 in every mode | functional +0.074 ns, hold +0.057 ns at ff; shift mode +5.796 ns, hold +0.057 ns at ff | `make check-flat-timing` |
 | Engine alone, setup and hold | slack >= 0 | +0.945 ns, +0.057 ns at ff (sign-off and flat timing alike) | engine sign-off, `make check-flat-timing-engine` |
@@ -88,16 +88,15 @@ Weaknesses and what was not run:
 
 - The loop from the sequencer's exit decision to each engine's loader and back to the queue crosses the die twice. It is the top's worst path from placement on; the setup stage after the fourth repair round sizes its drivers to reach +0.074 ns.
 - The setup stage (`flow/btag_top/setup_eco.tcl`) repeats the legalization and routing of the repair rounds (`flow/common/eco.tcl`), because folding them into one file would have rerun every round of this build. It also gives the engines' shift enables their own repeaters, because the placement's repair had buffered the enable as one chain of some 45 buffers; the top's own scan flops stay on that chain.
-- Sign-off's `slack` passed the shift enable's path into engine 0 when flat timing missed it by 0.925 ns (closure record, Eighth pass); why the engine's timing model passed it was not traced.
+- On the layout of commit fdb6223, sign-off's `slack` passed the shift enable's path into engine 0 when flat timing missed it by 0.925 ns (closure record, Eighth pass); why the engine's timing model passed it was not traced.
 - The top's first post-route round took 77 minutes, three detailed routes for its antenna repair among them, and every round reruns the router's first passes.
 - The spine's clock net leaves the tree stage with 0.758 ns of slew at ss at its far loads, over the limit; the first repair round splits it, and the tree stage does not prevent it.
 - The final stages ran on copies of the build folder, each continued by make's content stamps; round 4's database was the same byte for byte in each.
-- The top's sign-off ran with `--record`, which wrote its figures; PLAIN_RUN
+- The top's plain sign-off run wrote its results to a folder of its own (`--out`), while the project checks read the `--record` run's extraction.
 - The spare registers are clocked: the engine's tree carries 7 more ungated leaves and 12 more delay cells than in release 1.2.
 - The engine's clock tree walk (`flow/common/clock_tree.tcl`) stays apart from the top's (`flow/btag_top/clock_util.tcl`).
 - The tag-rule tests in the bench come from the metal-only change's bench patch, whose author had seen the first lines of that change's RTL patch. The segments for the two cone-side faults were written without reading the mended RTL.
-- `make handoff` was not run on the rebuild.
-
+- `make handoff` was not run on the rebuild, and `make signoff` did not run as one command; its steps ran one by one (closure record, Eighth pass).
 
 ## Releases
 
