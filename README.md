@@ -96,7 +96,7 @@ Weaknesses and what was not run:
 - The spare registers are clocked: the engine's tree carries 7 more ungated leaves and 12 more delay cells than in release 1.2.
 - The engine's clock tree walk (`flow/common/clock_tree.tcl`) stays apart from the top's (`flow/btag_top/clock_util.tcl`).
 - The tag-rule tests in the bench come from the metal-only change's bench patch, whose author had seen the first lines of that change's RTL patch. The segments for the two cone-side faults were written without reading the mended RTL.
-- `make handoff` was not run on the rebuild, and `make signoff` did not run as one command; its steps ran one by one (closure record, Eighth pass).
+- `make signoff` did not run as one command on the rebuild; its steps ran one by one (closure record, Eighth pass). `make handoff` ran after them in the same checkout, proved both final stages up to date, ran no flow stage and wrote every view.
 
 ## Releases
 
