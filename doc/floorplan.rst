@@ -8,7 +8,7 @@ The floorplan is built by ``flow/btag_top/floorplan.tcl``, which also runs ``flo
 Outline
 -------
 
-The engine row sets the width. Four engines of 820 um with three channels of 20 um span 3,340 um, and the core is inset about 30 um on the west and east, on the site grid, so the die is 3,400 um wide. The core is inset 10 um on the north and south.
+The engine row sets the width. Four engines of 820 um with three channels of 20 um span 3,340 um, and about 30 um beside it on the west and east make the die 3,400 um wide. The core is inset 10 um on every side, on the site grid, so it is 3,379.6 um wide and the centred engine row stands 20 um from its west and east edges.
 
 The height follows from the utilization target of 46% for the top. Utilization counts standard cells, taps and SRAMs over the top's own core, which is the core less the four engine footprints. The engines are counted at the engine level, against their own 50%. With a core width *W* of 3,340 um, the core height is
 
@@ -25,7 +25,9 @@ SRAMs                                  1,735,413       4 x 683.1 x 416.54, 2 x 4
 Engine footprints                      1,159,808       4 x 820 x 353.6, from the engine's abstract
 =====================================  ==============  ==============================================
 
-This gives a core 1,754.4 um high, on the row grid, and a die of 3,400 by 1,776 um, 1.9 times as wide as tall. The utilization is measured again on every placed database (``3_place_floorplan.rpt``). A change of the top's cell area by 10% moves the die height by about 25 um, and the die height follows a change of the engine's height almost one for one.
+This gives a core 1,754.4 um high, on the row grid, and a die of 3,400 by 1,776 um, 1.9 times as wide as tall. The specification holds the die to this area (6.04 mm\ :sup:`2`). The utilization is measured again on every placed database (``3_place_floorplan.rpt``). A change of the top's cell area by 10% moves the die height by about 25 um, and the die height follows a change of the engine's height almost one for one.
+
+The mended cone side added cells. On the rebuild at commit ec083a6, whose core was then inset 29.9 um on the west and east, the placed database held 430,229 um\ :sup:`2` of cells and 46,017 of taps over 4,699,993 um\ :sup:`2` of own core, 47.1%, over the target's one point. A taller die would break the die area, so the core was widened instead, to the 10 um inset of the north and south. That adds 69,404 um\ :sup:`2` of own core (4,769,397 in all), of which about 14,400 beside the outer engines holds no row, like the three channels. The top's placement on the widened core holds 429,582 um\ :sup:`2` of cells and 46,988 of taps, 46.4% (build of the widened core, ``3_place_floorplan.rpt``).
 
 Regions
 -------
@@ -41,7 +43,7 @@ Buffer row      729.7 to 1,146.2        243.8 to 3,156.1        Four 32x512 SRAM
 Input band      542.1 to 719.7          whole core              Input registers at the west edge, CORDIC, arithmetic and buffer write
 Table row       85.6 to 532.1           200.1 to 1,710.3        Two 8x1024 SRAMs, then the 32x256 SRAM, R0, with the configuration registers in the gaps
 Port-0 strip    10.9 to 75.6            whole core              Port-0 registers of the table SRAMs, ring node
-East region     10.9 to 532.1           1,720.3 to 3,370.0      Overflow of the input band
+East region     10.9 to 532.1           1,720.3 to 3,389.7      Overflow of the input band
 ==============  ======================  ======================  ===============================================================
 
 The spine and the bands are given from keep-out to keep-out. The input band needs at least 86 um and the spine at least 150 um. Height left in the stack is shared equally between them, because the band holds most of the logic and the spine most of the long wires.
@@ -51,7 +53,7 @@ The contents are where placement puts each unit on the first netlist. Two units 
 Engines
 -------
 
-The engines abut the core's north edge, 20 um apart, and the row is centred, so the outer engines sit on the core's west and east edges. A hard placement blockage fills each channel from the engines' keep-out up to the core edge, and the rows there are cut, so no cell is placed in a channel. The engines have no identity pin, so the order of the instances west to east follows their names.
+The engines abut the core's north edge, 20 um apart, and the row is centred, so the outer engines stand 20 um from the core's west and east edges. A hard placement blockage fills each channel from the engines' keep-out up to the core edge, and the rows there are cut, so no cell is placed in a channel. The engines have no identity pin, so the order of the instances west to east follows their names.
 
 SRAMs
 -----
@@ -91,7 +93,7 @@ South      ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``     Under the e
 Rows and taps
 -------------
 
-Rows are cut under every macro and its 10 um keep-out, and row pieces under 14 um are removed, so that every row holds a tap. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed every 14 um in a checkerboard, which keeps every cell within 15 um of a tap along both of its wells. The macros either abut a core edge or leave at least 40 um beside them, so no short row piece is left.
+Rows are cut under every macro and its 10 um keep-out, and row pieces under 14 um are removed, so that every row holds a tap. Taps (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed every 14 um in a checkerboard, which keeps every cell within 15 um of a tap along both of its wells. The SRAMs either abut a core edge or leave at least 40 um beside them. Beside the outer engines the keep-out leaves 9.8 um of row, which is removed, so no cell is placed there.
 
 Power grid
 ----------

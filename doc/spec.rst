@@ -164,7 +164,7 @@ The engine and the top take their outlines from the utilization targets, measure
 Level         Die (um)               Derivation
 ============  =====================  ==========================================================================================================================================================
 btag_engine   820 x 353.6            Width from the engine pitch of 840 um less a 20 um channel. Cells and taps after scan and placement repair are about 141,000 um2, so a core of 814 by 348 um (128 rows) holds them at 50%.
-btag_top      3,400 x 1,776          Width from the engine row (4 x 820 + 3 x 20 = 3,340 um) and a 30 um inset. Cells, taps and SRAMs are 2,164,200 um2, which at 46% need 4,704,800 um2 of the top's own core. With the four engine footprints (1,159,808 um2) the core is 5,864,600 um2, about 1,756 um high over the 3,340 um width, or 1,754.4 um on the row grid, so the die is 1,776 um high and 1.9 times as wide as tall.
+btag_top      3,400 x 1,776          Width from the engine row (4 x 820 + 3 x 20 = 3,340 um) and about 30 um on each side. Cells, taps and SRAMs of the first synthesis are 2,164,200 um2, which at 46% need 4,704,800 um2 of the top's own core. With the four engine footprints (1,159,808 um2) the core is 5,864,600 um2, about 1,756 um high over the 3,340 um width, or 1,754.4 um on the row grid, so the die is 1,776 um high and 1.9 times as wide as tall. The core is inset 10 um on every side, which holds the larger placed area of the mended cone side at 46% within this die (floorplan document).
 ============  =====================  ==========================================================================================================================================================
 
 The die area target is therefore 6.04 mm\ :sup:`2` for the top and 0.29 mm\ :sup:`2` for each engine. The floorplan document gives the areas behind these figures.

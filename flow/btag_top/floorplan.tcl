@@ -14,13 +14,14 @@ swap_scan_flops
 
 # Create the die and rows
 # The outline follows from the utilization targets (floorplan document). The
-# core is inset about 30 um on the west and east, on the site grid, so that
-# it just holds the engine row, and 10 um on the north and south.
+# core is inset 10 um on every side, on the site grid (22 sites on the west),
+# so it is 40 um wider than the engine row.
 set die_width 3400.0
 set die_height 1776.0
+set inset 10.12
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 29.9 10 [expr {$die_width - 29.9}] [expr {$die_height - 10}]]
+    -core_area [list $inset 10 [expr {$die_width - $inset}] [expr {$die_height - 10}]]
 source $platform/make_tracks.tcl
 
 set core [[ord::get_db_block] getCoreArea]
@@ -30,8 +31,9 @@ set core_bottom [dbu_to_um [$core yMin]]
 set core_top [dbu_to_um [$core yMax]]
 
 # Place the engine row along the north edge
-# The row is centred, so its outer engines sit on the core's west and east
-# edges and no short rows are left beside them.
+# The row is centred, so its outer engines stand 20 um from the core's west
+# and east edges. Their 10 um keep-out leaves less than a tap's 14 um of row
+# beside them, so no row is left there.
 set channel 20.0
 set engines [macros_of btag_engine]
 lassign [macro_size [lindex $engines 0]] engine_width engine_height
