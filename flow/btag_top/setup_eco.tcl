@@ -1,5 +1,6 @@
 # Setup repair on the top's routed database, after the fourth repair round
-# It first gives the engines' shift enables a tree of their own (below).
+# It first gives the engines' shift enables a tree of their own and sizes up
+# the slow clock cells ahead of the clock's latest sinks (below).
 # The top's worst path runs from the sequencer's event number through each
 # cone lane's loader into its queue's head event, across the die twice.
 # On the base rebuild it missed setup at ss by 0.326 ns after the first
@@ -106,6 +107,93 @@ foreach {side first second} {west 0 1 east 2 3} {
     }
 }
 puts "setup eco: the engines' shift enables moved to their own repeaters, from nets $enable_old_nets"
+
+# Speed up the clock's latest sinks
+# Flat timing holds the clock's insertion delay through both levels to
+# 6.0 ns at ss. The rounds' balance puts its delay cells beside a driver, so
+# one can be left driving the long wire to a far load: on the build of the
+# widened core, round 2 left a clkbuf_8 driving 0.28 pF of wire to a gated
+# branch's buffer, which then took 1.04 ns, and two configuration registers
+# arrived at 7.1 ns. Every clock cell on the path to a sink that arrives
+# after 5.85 ns at ss, an engine's sinks counted by its view's latency, and
+# whose output net has over 0.3 ns of slew, takes the smallest stronger size
+# of its kind that brings the net to 0.3 ns, or the strongest.
+source flow/btag_top/clock_util.tcl
+set insertion_aim 5.85
+set clock_slew_aim 0.3
+set engine_clock_latency [lindex [engine_view_latency clk] 1]
+proc worst_pin_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew < 1e20} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+proc late_clock_sinks {} {
+    global insertion_aim engine_clock_latency
+    set late {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "btag_engine"} {
+            set arrival [expr {$arrival + $engine_clock_latency}]
+        }
+        if {$arrival > $insertion_aim} {
+            lappend late [list $pin $arrival]
+        }
+    }
+    return [lsort -real -decreasing -index 1 $late]
+}
+set late [late_clock_sinks]
+set latest [expr {[llength $late] ? [lindex $late 0 1] : 0.0}]
+set visited {}
+set clock_sized 0
+foreach entry $late {
+    set pin [lindex $entry 0]
+    # Walk from the sink up to the clock port
+    while {[llength [set net [get_nets -quiet -of_objects $pin]]]} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {![llength $driver]} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {![dict exists $visited $name]} {
+            dict set visited $name 1
+            set master [get_property $cell ref_name]
+            if {[worst_pin_slew $net] > $clock_slew_aim && [regexp {^(.*_)([0-9]+)$} $master -> stem strength]} {
+                foreach size {2 4 8 12 16} {
+                    if {$size > $strength && [llength [set lib_cell [get_lib_cells -quiet */$stem$size]]]} {
+                        replace_cell $cell [lindex $lib_cell 0]
+                        if {[worst_pin_slew $net] <= $clock_slew_aim} {
+                            break
+                        }
+                    }
+                }
+                if {[get_property $cell ref_name] ne $master} {
+                    puts [format "setup eco: clock cell %s %s to %s, %.3f ns of slew on its net" \
+                        $name $master [get_property $cell ref_name] [worst_pin_slew $net]]
+                    incr clock_sized
+                }
+            }
+        }
+        set pin ""
+        foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+            if {[llength [get_property $input clocks]]} {
+                set pin $input
+            }
+        }
+        if {$pin eq ""} {
+            break
+        }
+    }
+}
+set late_after [late_clock_sinks]
+puts [format "setup eco: %d clock sinks after %.2f ns at ss, latest %.3f ns; %d clock cells sized; then %d, latest %.3f ns" \
+    [llength $late] $insertion_aim $latest $clock_sized [llength $late_after] \
+    [expr {[llength $late_after] ? [lindex $late_after 0 1] : 0.0}]]
 
 # Size up the drivers of the failing paths, with 0.1 ns to spare for
 # sign-off's own extraction, then repair hold with the shift enable free,
