@@ -1,6 +1,7 @@
 # Setup repair on the top's routed database, after the fourth repair round
-# It first gives the engines' shift enables a tree of their own and sizes up
-# the slow clock cells ahead of the clock's latest sinks (below).
+# It first gives the engines' shift enables a tree of their own, takes out
+# clock delay cells that drive long wires and sizes up the slow clock cells
+# ahead of the clock's latest sinks (below).
 # The top's worst path runs from the sequencer's event number through each
 # cone lane's loader into its queue's head event, across the die twice.
 # On the base rebuild it missed setup at ss by 0.326 ns after the first
@@ -108,6 +109,98 @@ foreach {side first second} {west 0 1 east 2 3} {
 }
 puts "setup eco: the engines' shift enables moved to their own repeaters, from nets $enable_old_nets"
 
+# Take a delay cell out of the clock tree, as the balance does: its loads
+# move to the net ahead of it, which is routed again
+set clock_old_nets {}
+proc take_out_delay_cell {name} {
+    global block clock_old_nets
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend clock_old_nets [$input_net getName]
+}
+
+# Take out the clock's delay cells that drive a long wire
+# The rounds' balance counts each delay cell at the delay of a short net, but
+# the legalizer can put one far from its load, in an SRAM gap, and the
+# router then detours. On the build of the widened core, round 3 left three
+# such clkbuf_8 cells driving 0.33 to 0.37 pF, whose leaf buffers then took
+# 1.2 to 1.4 ns, and configuration registers arrived at 7.3 ns against the
+# balance's target of 5.75 ns. A delay cell whose net to its single load
+# reaches over 0.5 ns of slew at ss is taken out, as the balance takes out
+# its cells, and the net ahead of it drives the load.
+set long_delays {}
+foreach cell [get_cells -quiet clkdelay*] {
+    set output [get_pins -quiet [get_full_name $cell]/X]
+    set net [get_nets -quiet -of_objects $output]
+    if {![llength $net]} {
+        continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 1} {
+        set slew [get_property [lindex $loads 0] slew_max]
+        if {[string is double -strict $slew] && $slew > 0.5 && $slew < 1e20} {
+            lappend long_delays [list [get_full_name $cell] $slew [get_full_name [lindex $loads 0]]]
+        }
+    }
+}
+foreach entry $long_delays {
+    lassign $entry name slew load
+    take_out_delay_cell $name
+    puts [format "setup eco: delay cell %s taken out, %.3f ns of slew at %s" $name $slew $load]
+}
+
+# Take one delay cell off the path of each late sink
+# The balance of round 3 is the last, and its cells add more delay than it
+# counts where they stand apart: on the build of the widened core, groups
+# that it delayed arrived up to 0.27 ns after its target of 5.75 ns. A sink
+# that still arrives after 5.9 ns at ss, an engine's sinks counted by its
+# view's latency, loses the delay cell nearest to it on its clock path,
+# about 0.25 ns, once for each cell.
+source flow/btag_top/clock_util.tcl
+set engine_clock_latency [lindex [engine_view_latency clk] 1]
+set shortened {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "btag_engine"} {
+        set arrival [expr {$arrival + $engine_clock_latency}]
+    }
+    if {$arrival <= 5.9} {
+        continue
+    }
+    # Walk up to the first delay cell
+    while {[llength [set net [get_nets -quiet -of_objects $pin]]]} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {![llength $driver]} {
+            break
+        }
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {[string match clkdelay* $cell]} {
+            dict set shortened $cell 1
+            break
+        }
+        set pin [get_pins -quiet $cell/CLK]
+        if {![llength $pin]} {
+            set pin [get_pins -quiet $cell/A]
+        }
+        if {[llength $pin] != 1} {
+            break
+        }
+    }
+}
+foreach name [dict keys $shortened] {
+    take_out_delay_cell $name
+}
+puts "setup eco: [dict size $shortened] delay cells taken off the paths of sinks after 5.9 ns"
+
 # Speed up the clock's latest sinks
 # Flat timing holds the clock's insertion delay through both levels to
 # 6.0 ns at ss. The rounds' balance puts its delay cells beside a driver, so
@@ -118,10 +211,8 @@ puts "setup eco: the engines' shift enables moved to their own repeaters, from n
 # after 5.85 ns at ss, an engine's sinks counted by its view's latency, and
 # whose output net has over 0.3 ns of slew, takes the smallest stronger size
 # of its kind that brings the net to 0.3 ns, or the strongest.
-source flow/btag_top/clock_util.tcl
 set insertion_aim 5.85
 set clock_slew_aim 0.3
-set engine_clock_latency [lindex [engine_view_latency clk] 1]
 proc worst_pin_slew {net} {
     set worst 0.0
     foreach pin [get_pins -of_objects $net] {
@@ -222,7 +313,7 @@ foreach inst $changed {
         }
     }
 }
-foreach name $enable_old_nets {
+foreach name [concat $enable_old_nets $clock_old_nets] {
     dict set nets $name [$block findNet $name]
 }
 puts "setup eco: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
