@@ -333,14 +333,58 @@ if {[llength $changed]} {
     }
     check_placement -verbose
 
-    # Route the touched nets again, and repair the antennas that they break
+    # Route the touched nets again, and the nets of their neighbours
+    # A pin beside a legalized cell can be left without an access point while
+    # its net keeps its old wire: on the widened core's build, a register's
+    # SET_B beside the new cells stopped detailed routing (DRT-1231), as the
+    # sign-off tool's notes on closing report for ECOs. The nets of every cell
+    # within 5 um of a new or resized cell, and in the rows next to it, are
+    # routed again with the touched ones; if the router still stops there,
+    # those of every cell within 15 um are, and it runs once more.
+    proc add_neighbour_nets {changed reach} {
+        global block nets
+        set boxes {}
+        foreach inst $changed {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - [ord::microns_to_dbu $reach]}] [expr {[$box yMin] - [ord::microns_to_dbu 3.0]}] \
+                [expr {[$box xMax] + [ord::microns_to_dbu $reach]}] [expr {[$box yMax] + [ord::microns_to_dbu 3.0]}]]
+        }
+        set added 0
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            foreach near $boxes {
+                lassign $near x0 y0 x1 y1
+                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+                            dict set nets [$net getName] $net
+                            if {[$net getWire] ne "NULL"} {
+                                odb::dbWire_destroy [$net getWire]
+                            }
+                            incr added
+                        }
+                    }
+                    break
+                }
+            }
+        }
+        return $added
+    }
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    puts "setup eco: [add_neighbour_nets $changed 5.0] neighbours' nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $reports/${to_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    if {[catch {detailed_route -output_drc $reports/${to_stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        if {![string match "*DRT-1231*" $message]} {
+            error $message
+        }
+        puts "setup eco: detailed routing stopped ($message), [add_neighbour_nets $changed 15.0] more neighbours' nets to route again"
+        detailed_route -output_drc $reports/${to_stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    }
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -diode_only
