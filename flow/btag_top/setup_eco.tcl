@@ -164,7 +164,10 @@ foreach entry $long_delays {
 # that it delayed arrived up to 0.27 ns after its target of 5.75 ns. A sink
 # that still arrives after 5.9 ns at ss, an engine's sinks counted by its
 # view's latency, loses the delay cell nearest to it on its clock path,
-# about 0.25 ns, once for each cell.
+# about 0.25 ns, once for each cell, where another delay cell drives that
+# cell. Taking out cells behind the tree's own nets rerouted those long nets
+# through the spine, and detailed routing then stopped (DRT-1231) on an
+# untouched register's pin without an access point.
 source flow/btag_top/clock_util.tcl
 set engine_clock_latency [lindex [engine_view_latency clk] 1]
 set shortened {}
@@ -184,7 +187,13 @@ foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
         }
         set cell [get_full_name [get_cells -of_objects $driver]]
         if {[string match clkdelay* $cell]} {
-            dict set shortened $cell 1
+            # Only a cell that another delay cell drives goes, so that the
+            # net to route again is a short one of the chain, never a net of
+            # the tree above it
+            set ahead [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $cell/A]] -filter "direction==output"]
+            if {[llength $ahead] == 1 && [string match clkdelay* [get_full_name [get_cells -of_objects $ahead]]]} {
+                dict set shortened $cell 1
+            }
             break
         }
         set pin [get_pins -quiet $cell/CLK]
@@ -333,58 +342,14 @@ if {[llength $changed]} {
     }
     check_placement -verbose
 
-    # Route the touched nets again, and the nets of their neighbours
-    # A pin beside a legalized cell can be left without an access point while
-    # its net keeps its old wire: on the widened core's build, a register's
-    # SET_B beside the new cells stopped detailed routing (DRT-1231), as the
-    # sign-off tool's notes on closing report for ECOs. The nets of every cell
-    # within 5 um of a new or resized cell, and in the rows next to it, are
-    # routed again with the touched ones; if the router still stops there,
-    # those of every cell within 15 um are, and it runs once more.
-    proc add_neighbour_nets {changed reach} {
-        global block nets
-        set boxes {}
-        foreach inst $changed {
-            set box [$inst getBBox]
-            lappend boxes [list [expr {[$box xMin] - [ord::microns_to_dbu $reach]}] [expr {[$box yMin] - [ord::microns_to_dbu 3.0]}] \
-                [expr {[$box xMax] + [ord::microns_to_dbu $reach]}] [expr {[$box yMax] + [ord::microns_to_dbu 3.0]}]]
-        }
-        set added 0
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            foreach near $boxes {
-                lassign $near x0 y0 x1 y1
-                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                    foreach iterm [$inst getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
-                            dict set nets [$net getName] $net
-                            if {[$net getWire] ne "NULL"} {
-                                odb::dbWire_destroy [$net getWire]
-                            }
-                            incr added
-                        }
-                    }
-                    break
-                }
-            }
-        }
-        return $added
-    }
+    # Route the touched nets again, and repair the antennas that they break
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "setup eco: [add_neighbour_nets $changed 5.0] neighbours' nets to route again"
     global_route -end_incremental
-    if {[catch {detailed_route -output_drc $reports/${to_stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-        if {![string match "*DRT-1231*" $message]} {
-            error $message
-        }
-        puts "setup eco: detailed routing stopped ($message), [add_neighbour_nets $changed 15.0] more neighbours' nets to route again"
-        detailed_route -output_drc $reports/${to_stage}_drc.rpt -droute_end_iter 64 -verbose 1
-    }
+    detailed_route -output_drc $reports/${to_stage}_drc.rpt -droute_end_iter 64 -verbose 1
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -diode_only
