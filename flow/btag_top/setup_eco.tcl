@@ -164,51 +164,68 @@ foreach entry $long_delays {
 # that it delayed arrived up to 0.27 ns after its target of 5.75 ns. A sink
 # that still arrives after 5.9 ns at ss, an engine's sinks counted by its
 # view's latency, loses the delay cell nearest to it on its clock path,
-# about 0.25 ns, once for each cell, where another delay cell drives that
-# cell. Taking out cells behind the tree's own nets rerouted those long nets
-# through the spine, and detailed routing then stopped (DRT-1231) on an
-# untouched register's pin without an access point.
+# about 0.25 ns, where another delay cell drives that cell or the net into
+# it spans at most 150 um, in up to three passes, each timed on the edits of the one before. Taking out cells
+# behind any net of the tree rerouted long nets through the spine, and
+# detailed routing then stopped (DRT-1231) on an untouched register's pin
+# without an access point.
 source flow/btag_top/clock_util.tcl
 set engine_clock_latency [lindex [engine_view_latency clk] 1]
-set shortened {}
-foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "btag_engine"} {
-        set arrival [expr {$arrival + $engine_clock_latency}]
-    }
-    if {$arrival <= 5.9} {
-        continue
-    }
-    # Walk up to the first delay cell
-    while {[llength [set net [get_nets -quiet -of_objects $pin]]]} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {![llength $driver]} {
-            break
+set taken_off 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set shortened {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "btag_engine"} {
+            set arrival [expr {$arrival + $engine_clock_latency}]
         }
-        set cell [get_full_name [get_cells -of_objects $driver]]
-        if {[string match clkdelay* $cell]} {
-            # Only a cell that another delay cell drives goes, so that the
-            # net to route again is a short one of the chain, never a net of
-            # the tree above it
-            set ahead [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $cell/A]] -filter "direction==output"]
-            if {[llength $ahead] == 1 && [string match clkdelay* [get_full_name [get_cells -of_objects $ahead]]]} {
-                dict set shortened $cell 1
+        if {$arrival <= 5.9} {
+            continue
+        }
+        # Walk up to the first delay cell
+        while {[llength [set net [get_nets -quiet -of_objects $pin]]]} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {![llength $driver]} {
+                break
             }
-            break
-        }
-        set pin [get_pins -quiet $cell/CLK]
-        if {![llength $pin]} {
-            set pin [get_pins -quiet $cell/A]
-        }
-        if {[llength $pin] != 1} {
-            break
+            set cell [get_full_name [get_cells -of_objects $driver]]
+            if {[string match clkdelay* $cell]} {
+                # Only a cell that another delay cell drives, or whose input
+                # net spans at most 150 um, goes, so that the net to route
+                # again is never a long net of the tree above it
+                set ahead [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $cell/A]] -filter "direction==output"]]
+                set xs {}
+                set ys {}
+                foreach iterm [[[[$block findInst $cell] findITerm A] getNet] getITerms] {
+                    set box [[$iterm getInst] getBBox]
+                    lappend xs [$box xMin]
+                    lappend ys [$box yMin]
+                }
+                set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+                if {$span <= 150.0 || [string match clkdelay* [get_full_name $ahead]]} {
+                    dict set shortened $cell 1
+                }
+                break
+            }
+            set pin [get_pins -quiet $cell/CLK]
+            if {![llength $pin]} {
+                set pin [get_pins -quiet $cell/A]
+            }
+            if {[llength $pin] != 1} {
+                break
+            }
         }
     }
+    foreach name [dict keys $shortened] {
+        take_out_delay_cell $name
+    }
+    incr taken_off [dict size $shortened]
+    if {![dict size $shortened]} {
+        break
+    }
 }
-foreach name [dict keys $shortened] {
-    take_out_delay_cell $name
-}
-puts "setup eco: [dict size $shortened] delay cells taken off the paths of sinks after 5.9 ns"
+puts "setup eco: $taken_off delay cells taken off the paths of sinks after 5.9 ns"
 
 # Speed up the clock's latest sinks
 # Flat timing holds the clock's insertion delay through both levels to
