@@ -360,6 +360,23 @@ if {[llength $changed]} {
     check_placement -verbose
 
     # Route the touched nets again, and repair the antennas that they break
+    # On this build the detailed router stopped (DRT-1231) on a pin without
+    # an access point, a slice register's SET_B 68 um from any edited cell,
+    # whose net no edit touches: it rips up the net's wire there and cannot
+    # reach the pin again. Its net is routed again from scratch with the
+    # touched ones, as the sign-off tool's notes on closing advise for ECOs;
+    # that routed with no marker. Routing the nets of every cell within 5 um
+    # of the edited ones instead did not avoid it, nor did running the pin
+    # access analysis first. A pin named here that the design lacks stops the
+    # stage.
+    foreach pin {{u_slice_0.g_threshold\[0\].threshold\[3\]$_DFF_PN1_/SET_B}} {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} {
+            error "setup eco: no pin $pin"
+        }
+        set net [[$inst findITerm [file tail $pin]] getNet]
+        dict set nets [$net getName] $net
+    }
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
