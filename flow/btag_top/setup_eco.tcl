@@ -109,6 +109,8 @@ foreach {side first second} {west 0 1 east 2 3} {
 }
 puts "setup eco: the engines' shift enables moved to their own repeaters, from nets $enable_old_nets"
 
+source flow/btag_top/clock_util.tcl
+
 # Take a delay cell out of the clock tree, as the balance does: its loads
 # move to the net ahead of it, which is routed again
 set clock_old_nets {}
@@ -158,6 +160,50 @@ foreach entry $long_delays {
     puts [format "setup eco: delay cell %s taken out, %.3f ns of slew at %s" $name $slew $load]
 }
 
+# Delay again the groups behind the cells taken out
+# Taken out, such a cell leaves its group early: on the widened core's build
+# two configuration registers came to 4.86 ns, 0.9 ns before the target,
+# and the clock's skew to 1.13 ns. Each load of a cell taken out gets the
+# clkbuf_8 cells beside it that bring the mean arrival of the registers
+# below it nearest 0.2 ns before the target that the balance fixed, as the
+# balance delays an early group. The estimate leaves out the wire from the
+# cell ahead to the load, which is routed only below: a trial that aimed at
+# the target itself put four cells there, and the registers came to 6.06 ns.
+set file [open $build_dir/5_3_eco_clock_targets.txt]
+set clock_target ""
+foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "clk"} {
+        set clock_target [lindex $line 1]
+    }
+}
+close $file
+if {![string is double -strict $clock_target]} {
+    error "setup eco: no clk target in $build_dir/5_3_eco_clock_targets.txt"
+}
+set delay_step 0.25
+foreach entry $long_delays {
+    set load [get_pins [lindex $entry 2]]
+    set sinks [clock_loads [get_cells -of_objects $load]]
+    if {![llength $sinks]} {
+        set sinks [list $load]
+    }
+    set sum 0.0
+    foreach sink $sinks {
+        set sum [expr {$sum + [get_property $sink arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [llength $sinks]}]
+    set aim [expr {$clock_target - 0.2}]
+    set count [expr {$aim - $mean > 0.1 ? max(1, round(($aim - $mean) / $delay_step)) : 0}]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_full_name [get_nets -of_objects $load]] \
+            -load_pins [list $load] -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name clkdelay -net_name clkdelay_net
+    }
+    puts [format "setup eco: %s: %d registers at %.3f ns on average, %d delay cells beside it" \
+        [get_full_name $load] [llength $sinks] $mean $count]
+}
+
 # Take one delay cell off the path of each late sink
 # The balance of round 3 is the last, and its cells add more delay than it
 # counts where they stand apart: on the build of the widened core, groups
@@ -169,7 +215,6 @@ foreach entry $long_delays {
 # behind any net of the tree rerouted long nets through the spine, and
 # detailed routing then stopped (DRT-1231) on an untouched register's pin
 # without an access point.
-source flow/btag_top/clock_util.tcl
 set engine_clock_latency [lindex [engine_view_latency clk] 1]
 set taken_off 0
 for {set pass 1} {$pass <= 3} {incr pass} {
