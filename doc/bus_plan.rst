@@ -126,6 +126,8 @@ Ring in    2.168 / 0.732   1.448 / 0.451   1.531 / 0.479   1.482 / 0.454
 Ring out   0.457 / 0.138   0.542 / 0.167   0.478 / 0.138   1.880 / 0.697
 =========  ==============  ==============  ==============  ==============
 
+On the widened core's build (closure record, Ninth pass) one row misses: the load bus into ``u_engine_0`` keeps 0.029 ns of its hold side at ss and misses it by 0.005 ns at ff, while flat timing holds those paths by 0.44 ns at ff. Every other row holds.
+
 Engine pin order
 ----------------
 

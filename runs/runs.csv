@@ -43,3 +43,11 @@ base rebuild engine signed off beside the project folder (commit fdb6223),btag_e
 base rebuild top with the balance of commit 0b40c07 and the setup stage of commit fdb6223,btag_top,6_final (SIGNOFF PASS 30 checks in its --record run; flat shift setup -0.925 ns; floorplan check fails),7bbb4b0,0.076,0.000,0.057 (ff),0,0,534144 (cells),47.1% placed; densest placed square 80.9%,closure.rst
 base rebuild top with the shift-enable tree of commit 5442bab,btag_top,6_final (SIGNOFF FAIL: electrical; flat timing passes),7bbb4b0,0.058,0.000,0.057 (ff),0,0,not recorded,47.1% placed,closure.rst
 base rebuild top at commit ec083a6,btag_top,6_final (SIGNOFF PASS 30 checks in its --record run; flat timing passes; floorplan check fails),7bbb4b0,0.074,0.000,0.057 (ff),0,0,534280 (cells),47.1% placed; densest placed square 80.9%,closure.rst
+widened core: top placed (commit 87c0c54),btag_top,3_place,7bbb4b0,0.306,0.000,0.140 (ideal clocks),not run,not run,429582 (cells),46.4% placed; densest placed square 77.1%,closure.rst
+widened core: top after round 3 (commit 87c0c54),btag_top,5_5_eco (third post-route round),7bbb4b0,-0.279,-0.709,-0.346 (ff),0,0,not recorded,46.4% placed; latest clk sink 7.318 ns at ss,closure.rst
+widened core: setup stage at commit 0bdab8b,btag_top,5_6_setup (stopped: DRT-1231),7bbb4b0,not reached,not reached,not reached,0,not reached,not recorded,46.4% placed,closure.rst
+widened core: setup stage at commit 58a59ac,btag_top,5_6_setup (DRT-1231 then 614 markers; stage failed),7bbb4b0,not reached,not reached,not reached,0,614,not recorded,46.4% placed,closure.rst
+widened core: setup stage at commit 3cc98a4,btag_top,5_6_setup (stopped: DRT-1231),7bbb4b0,not reached,not reached,not reached,0,not reached,not recorded,46.4% placed,closure.rst
+widened core: setup stage at commit 1329f2c,btag_top,5_6_setup (0 markers; failed at its end with its script replaced while it ran),7bbb4b0,not reached,not reached,not reached,0,0,not recorded,46.4% placed,closure.rst
+widened core: engine signed off beside the project folder (commit 87c0c54),btag_engine,6_final (SIGNOFF PASS 29 checks; lock compared),62c49f9,0.945,0.000,0.057 (ff),0,0,149362 (cells),50.5% placed; 54.4% final,closure.rst
+widened core: top at commit e239000,btag_top,6_final (SIGNOFF PASS 30 checks in its --record run; flat timing passes; bus plan misses 1 of 36 rows),7bbb4b0,0.037,0.000,0.036 (ff),0,0,554220 (cells),46.4% placed; 49.0% final; densest placed square 77.1%,closure.rst

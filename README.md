@@ -2,42 +2,43 @@
 
 Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor chip. It pairs a 48-bit track stream with a 32-bit calorimeter cone stream event by event, corrects each track's impact parameter for the beam spot with a pipelined CORDIC, scales it by its resolution, looks up the log-probabilities of its significance, and broadcasts it to four hardened cone engines. Each engine gathers the tracks inside its cones, keeps the 16 most significant of each cone, and returns the sums from which the top tags every cone and sends one 32-bit decision per event. It runs at 80 MHz in sky130hd, sustains one track a cycle, and decides 13 cycles after an event's last track leaves its buffer.
 
-![Final top level, base rebuild at commit ec083a6](runs/btag_top_6_final.png)
+![Final top level on the widened core, commit e239000](runs/btag_top_6_final.png)
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-Both levels were rebuilt from an empty build folder with RTL that carries the mended cone side (each engine loads all of an event's queued cones in one edge, and the event record queue holds 32 records) and the two-track tag rule, which until then was a metal-only change. Both levels of that build are signed off (SIGNOFF PASS, the engine with 29 checks and the top with 31) and pass flat timing in every mode and corner. One project check misses: the top's floorplan check, whose placed utilization is 47.1% against 46% within one point and whose densest placed 50 um square is 80.9% against 80% (Status). Release 1.2 remains the last tagged release.
+Both levels were rebuilt from an empty build folder with RTL that carries the mended cone side (each engine loads all of an event's queued cones in one edge, and the event record queue holds 32 records) and the two-track tag rule, which until then was a metal-only change. The top was then laid out again from its floorplan on a core widened within the same die, which holds its placed utilization at 46.4%. Both levels are signed off (SIGNOFF PASS, the engine with 29 checks and the top with 30 in its `--record` run) and pass flat timing in every mode and corner, and the top's floorplan check now passes. One project check misses: the bus plan, where the load bus into `u_engine_0` misses the hold side of its port budget by 5 ps at ff (Status). Release 1.2 remains the last tagged release.
 
 ## Outline
 
 | Level | Die (um) | Area | Basis |
 |---|---|---|---|
 | `btag_engine` | 820 x 353.6 | 0.29 mm2 | 50% utilization of cells and taps, width from the 840 um engine pitch |
-| `btag_top` | 3,400 x 1,776 | 6.04 mm2 | 46% over the top's own core (die less the engine footprints), width from the engine row, 1.9 times as wide as tall |
+| `btag_top` | 3,400 x 1,776 | 6.04 mm2 | 46% over the top's own core (core less the engine footprints), width from the engine row, 1.9 times as wide as tall; core inset 10 um on every side |
 
 The specification derives both outlines (Floorplan, Outline) from the first placed databases.
 
 ## Targets and results
 
-Figures come from the base rebuild: `make -j2 signoff` (`THREADS=8`) from an empty build folder in a clean checkout of commit 34cd47a, continued through commit ec083a6, whose flow files the later commits do not change; make's content stamps reran only the stages whose inputs changed, and the last stages ran on a copy of that build folder (closure record, Seventh and Eighth passes). Sign-off and the project checks ran at commit ec083a6 in a clean checkout beside the project folder; the engine's sign-off ran at commit fdb6223 on the same engine layout. Timing figures are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns of setup uncertainty unless a corner is named, on the sign-off runs' extracted parasitics. Paths through the SRAMs rest on their typical-only views and are estimates.
+Figures come from the widened core's build. The base rebuild (`make -j2 signoff`, `THREADS=8`, from an empty build folder at commit 34cd47a) gave both synthesis netlists and the engine; the top was then built again from its floorplan at commit 87c0c54 by make's content stamps, and its setup stage and final stage ran at commit e239000 on a copy of that build folder, with round 4 run again in it (closure record, Seventh to Ninth passes). The later commits change no flow file. The top's sign-off and the project checks ran at commit e239000 in a clean checkout beside the project folder; the engine's sign-off ran at commit 87c0c54 on the unchanged engine. Timing figures are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns of setup uncertainty unless a corner is named, on the sign-off runs' extracted parasitics. Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/btag_engine.toml`, `runs/signoff_btag_engine.txt` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` comparing the figures that the run before recorded (SIGNOFF PASS, 30 checks) | `signoff run signoff/btag_top.toml`, `runs/signoff_btag_top.txt`; `--record` run: `runs/signoff_btag_top_record.txt` |
-| Top setup and hold | slack >= 0 | +0.074 ns, +0.057 ns at ff | top sign-off `slack` |
-| Flat setup and hold through both levels | slack >= 0 in every mode | functional +0.074 ns, hold +0.057 ns at ff; shift mode +5.796 ns, hold +0.057 ns at ff | `make check-flat-timing` |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/btag_engine.toml`, `runs/signoff_btag_engine_widened.txt` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` writing the figures | `signoff run signoff/btag_top.toml --record`, `runs/signoff_btag_top_widened_record.txt` |
+| Top setup and hold | slack >= 0 | +0.037 ns, +0.036 ns at ff | top sign-off `slack` |
+| Flat setup and hold through both levels | slack >= 0 in every mode | functional +0.037 ns, hold +0.036 ns at ff; shift mode +3.261 ns, hold +0.036 ns at ff | `make check-flat-timing`, `runs/flat_timing_summary_widened.txt` |
 | Engine alone, setup and hold | slack >= 0 | +0.945 ns, +0.057 ns at ff (sign-off and flat timing alike) | engine sign-off, `make check-flat-timing-engine` |
 | Engine clock insertion and skew | at most 6.0 ns and 0.7 ns | `clk` 2.728 ns and 0.285 ns at ss, `ring_clk` 1.167 ns and 0.029 ns | `make check-flat-timing-engine` |
-| Clock insertion and skew through both levels | at most 6.0 ns and 0.7 ns | `clk` 5.538 ns and 0.497 ns, `ring_clk` 2.961 ns and 0.277 ns | `make check-flat-timing` |
-| Port budgets, bus plan | project's budgets | all 36 rows hold | `make check-bus-plan` |
-| Static IR drop | 3% per rail (top 2%, engine 1%) | VPWR 0.046%, VGND 0.026% through both levels; both levels pass sign-off's `ir` | sign-off `ir`, `make check-ir` |
-| Power on the workload |  | engine 6.81 mW, top 125.09 mW with its four engines | sign-off `power` |
+| Clock insertion and skew through both levels | at most 6.0 ns and 0.7 ns | `clk` 5.991 ns and 0.551 ns, `ring_clk` 2.810 ns and 0.261 ns | `make check-flat-timing` |
+| Port budgets, bus plan | project's budgets | 35 of 36 rows hold; the load bus into `u_engine_0` misses its hold side by 0.005 ns at ff (flat hold there +0.44 ns), a miss | `make check-bus-plan` |
+| Static IR drop | 3% per rail (top 2%, engine 1%) | VPWR 0.046%, VGND 0.026% through both levels; both levels pass sign-off's `ir` | sign-off `ir`, `make check-ir`, `runs/ir_drop_summary_widened.txt` |
+| Power on the workload |  | engine 6.81 mW, top 130.91 mW with its four engines | sign-off `power` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | Engine die area | at most 290,000 um2 | 289,952 um2 | sign-off `goals` |
+| Top die area | at most 6,040,000 um2 | 6,038,400 um2 | sign-off `goals` |
 | Engine utilization | 50% placed, within one point | 50.5% placed, 54.4% final | `make check-floorplan-btag_engine` |
-| Top utilization over its own core | 46% placed, within one point | 47.1% placed, a miss | `make check-floorplan-btag_top` |
-| Densest 50 um square, placed | at most 80% (project's limit) | engine 67.7% (86.1% final); top 80.9%, a miss (91.4% final) | `make check-floorplan-btag_engine`, `make check-floorplan-btag_top` |
+| Top utilization over its own core | 46% placed, within one point | 46.4% placed, 49.0% final | `make check-floorplan-btag_top` |
+| Densest 50 um square, placed | at most 80% (project's limit) | engine 67.7% (86.1% final); top 77.1% (95.4% final) | `make check-floorplan-btag_engine`, `make check-floorplan-btag_top` |
 | Scan shift through every chain | all bits | every chain of both levels | `make check-scan` |
 | Four-state reset | no unknown control output | passes on the RTL (1,378 samples, 0 unknown) | `make check-fourstate` |
 | Bench at every cone count | every run passes | `cones_lead` and `workload` pass at 3, 4 and 5 cones an engine | `make check-cone-sizes` |
@@ -80,23 +81,26 @@ The two-track tag rule was first made as a metal-only change of the routed top, 
 
 ## Status
 
-Closed: the specification with the mended cone side, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, the bench at 3, 4 and 5 cones an engine, scan at both levels with the top's chains through the engines and the scan enable timed in the shift mode, and both levels rebuilt from an empty build folder, closed in every mode and corner, and signed off, with the project's checks on the final layouts. The closure work and its builds are in the closure record (`runs/closure.rst`, Seventh and Eighth passes for the rebuild).
+Closed: the specification with the mended cone side, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, the bench at 3, 4 and 5 cones an engine, scan at both levels with the top's chains through the engines and the scan enable timed in the shift mode, and both levels rebuilt, the top on its widened core, closed in every mode and corner, and signed off, with the project's checks on the final layouts. The closure work and its builds are in the closure record (`runs/closure.rst`, Seventh to Ninth passes for the rebuild).
 
-Open: the top's utilization over its own core is 47.1% placed against 46% within one point, and its densest placed 50 um square is 80.9% against the project's 80%, so `make check-floorplan-btag_top` fails. The mended cone side added cells to the same floorplan, which was placed before either was measured; meeting the target takes a new floorplan and every stage after it. `signoff/pending` lists nothing: both levels reach SIGNOFF PASS, and the miss is not one of sign-off's items.
+Open: `make check-bus-plan` fails on one of its 36 rows. The load bus into `u_engine_0` reaches the engine's first cells 0.005 ns before the hold side of its port budget allows at ff (0.029 ns to spare at ss), while flat timing holds those paths by 0.44 ns. The rebuild's first floorplan held this row; what moved it on this build was not traced, and it was not repaired, because a repair reruns round 4, the setup stage and sign-off. Every other project check passes. `signoff/pending` lists nothing: both levels reach SIGNOFF PASS, and the miss is not one of sign-off's items.
 
 Weaknesses and what was not run:
 
-- The loop from the sequencer's exit decision to each engine's loader and back to the queue crosses the die twice. It is the top's worst path from placement on; the setup stage after the fourth repair round sizes its drivers to reach +0.074 ns.
+- The loop from the sequencer's exit decision to each engine's loader and back to the queue crosses the die twice. It is the top's worst path from placement on; the setup stage after the fourth repair round sizes its drivers, and its worst endpoint, a queue entry's clock-gate enable, ends at +0.037 ns.
+- The clock's insertion through both levels is 5.991 ns at ss, 9 ps inside the 6.0 ns limit. The tree on the widened core came out 0.3 ns slower than on the rebuild's first floorplan, and the repair rounds' balance adds delay that it does not count where the legalizer puts a delay cell away from its load and the router detours: after round 3, configuration registers arrived at 7.3 ns. The setup stage mends the result (delay cells taken off detoured wires and off late sinks' paths, and put back where a group falls early); the balance itself is not mended, since that reruns every round (closure record, Ninth pass).
+- The setup stage's clock edits are timed on the parasitics that the edited nets keep until the final extraction, and the delay it puts back aims 0.2 ns before the target because its estimate leaves out the wire routed later. Its take-out of a delay cell repeats the balance's (`flow/btag_top/clock_eco.tcl`), which could not move to a shared file without rerunning the tree stage and every round.
+- The setup stage routes one named net again from scratch, the reset net of `u_slice_0.g_threshold[0].threshold[3]`, because the detailed router otherwise stops on that register's SET_B pin without an access point (DRT-1231), 68 um from any edited cell. That is a pin of this build's layout; no general cure was found (closure record, Ninth pass).
 - The setup stage (`flow/btag_top/setup_eco.tcl`) repeats the legalization and routing of the repair rounds (`flow/common/eco.tcl`), because folding them into one file would have rerun every round of this build. It also gives the engines' shift enables their own repeaters, because the placement's repair had buffered the enable as one chain of some 45 buffers; the top's own scan flops stay on that chain.
-- On the layout of commit fdb6223, sign-off's `slack` passed the shift enable's path into engine 0 when flat timing missed it by 0.925 ns (closure record, Eighth pass); why the engine's timing model passed it was not traced.
+- The top's own core, which the utilization counts, includes some 14,400 um2 beside the outer engines where the keep-out leaves no row, as it includes the three channels.
+- On the layout of commit fdb6223, sign-off's `slack` passed the shift enable's path into engine 0 when flat timing missed it by 0.925 ns (closure record, Eighth pass). Read from the engine's slow-corner view, not traced in a timing run: its setup arc from `scan_en` to `ring_clk` (2.247 ns) nets the engine's own `ring_clk` insertion (1.167 ns) against the enable's delay inside it, while the top's crossing bound ignores clock latency, so the model credits up to that insertion, more than the 0.925 ns miss.
 - The top's first post-route round took 77 minutes, three detailed routes for its antenna repair among them, and every round reruns the router's first passes.
 - The spine's clock net leaves the tree stage with 0.758 ns of slew at ss at its far loads, over the limit; the first repair round splits it, and the tree stage does not prevent it.
-- The final stages ran on copies of the build folder, each continued by make's content stamps; round 4's database was the same byte for byte in each.
-- The top's plain sign-off run wrote its results to a folder of its own (`--out`), while the project checks read the `--record` run's extraction.
+- The final stages ran on copies of the build folder, each continued by make's content stamps; on the rebuild's first floorplan, round 4's database was the same byte for byte in each.
 - The spare registers are clocked: the engine's tree carries 7 more ungated leaves and 12 more delay cells than in release 1.2.
 - The engine's clock tree walk (`flow/common/clock_tree.tcl`) stays apart from the top's (`flow/btag_top/clock_util.tcl`).
 - The tag-rule tests in the bench come from the metal-only change's bench patch, whose author had seen the first lines of that change's RTL patch. The segments for the two cone-side faults were written without reading the mended RTL.
-- `make signoff` did not run as one command on the rebuild; its steps ran one by one (closure record, Eighth pass). `make handoff` ran after them in the same checkout, proved both final stages up to date, ran no flow stage and wrote every view.
+- `make signoff` did not run as one command on the rebuild or on the widened core; its steps ran one by one (closure record, Eighth and Ninth passes).
 
 ## Releases
 
