@@ -6,7 +6,7 @@ Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor 
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-Both levels were rebuilt from an empty build folder with RTL that carries the mended cone side (each engine loads all of an event's queued cones in one edge, and the event record queue holds 32 records) and the two-track tag rule, which until then was a metal-only change. The top was then laid out again from its floorplan on a core widened within the same die, which holds its placed utilization at 46.4%. Both levels are signed off (SIGNOFF PASS, the engine with 29 checks and the top with 30 in its `--record` run) and pass flat timing in every mode and corner, and the top's floorplan check now passes. One project check misses: the bus plan, where the load bus into `u_engine_0` misses the hold side of its port budget by 5 ps at ff (Status). Release 1.2 remains the last tagged release.
+Both levels were rebuilt from an empty build folder with RTL that carries the mended cone side (each engine loads all of an event's queued cones in one edge, and the event record queue holds 32 records) and the two-track tag rule, which until then was a metal-only change. The top was then laid out again from its floorplan on a core widened within the same die, which holds its placed utilization at 46.4%. Both levels are signed off (SIGNOFF PASS, the engine with 29 checks and the top with 31) and pass flat timing in every mode and corner, and the top's floorplan check now passes. One project check misses: the bus plan, where the load bus into `u_engine_0` misses the hold side of its port budget by 5 ps at ff (Status). Release 1.2 remains the last tagged release.
 
 ## Outline
 
@@ -24,7 +24,7 @@ Figures come from the widened core's build. The base rebuild (`make -j2 signoff`
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/btag_engine.toml`, `runs/signoff_btag_engine_widened.txt` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` writing the figures | `signoff run signoff/btag_top.toml --record`, `runs/signoff_btag_top_widened_record.txt` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` comparing the figures that the run before recorded (SIGNOFF PASS, 30 checks) | `signoff run signoff/btag_top.toml`, `runs/signoff_btag_top_widened.txt`; `--record` run: `runs/signoff_btag_top_widened_record.txt` |
 | Top setup and hold | slack >= 0 | +0.037 ns, +0.036 ns at ff | top sign-off `slack` |
 | Flat setup and hold through both levels | slack >= 0 in every mode | functional +0.037 ns, hold +0.036 ns at ff; shift mode +3.261 ns, hold +0.036 ns at ff | `make check-flat-timing`, `runs/flat_timing_summary_widened.txt` |
 | Engine alone, setup and hold | slack >= 0 | +0.945 ns, +0.057 ns at ff (sign-off and flat timing alike) | engine sign-off, `make check-flat-timing-engine` |
@@ -100,7 +100,8 @@ Weaknesses and what was not run:
 - The spare registers are clocked: the engine's tree carries 7 more ungated leaves and 12 more delay cells than in release 1.2.
 - The engine's clock tree walk (`flow/common/clock_tree.tcl`) stays apart from the top's (`flow/btag_top/clock_util.tcl`).
 - The tag-rule tests in the bench come from the metal-only change's bench patch, whose author had seen the first lines of that change's RTL patch. The segments for the two cone-side faults were written without reading the mended RTL.
-- `make signoff` did not run as one command on the rebuild or on the widened core; its steps ran one by one (closure record, Eighth and Ninth passes).
+- `make signoff` did not run as one command on the rebuild or on the widened core; its steps ran one by one (closure record, Eighth and Ninth passes). `make handoff` ran after them in the same checkout, proved both final stages up to date, ran no flow stage and wrote every view.
+- The top's plain sign-off run wrote its results to a folder of its own (`--out`), while the project checks read the `--record` run's extraction.
 
 ## Releases
 
