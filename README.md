@@ -95,7 +95,7 @@ Weaknesses and what was not run:
 - The top's own core, which the utilization counts, includes some 14,400 um2 beside the outer engines where the keep-out leaves no row, as it includes the three channels.
 - On the layout of commit fdb6223, sign-off's `slack` passed the shift enable's path into engine 0 when flat timing missed it by 0.925 ns (closure record, Eighth pass). Read from the engine's slow-corner view, not traced in a timing run: its setup arc from `scan_en` to `ring_clk` (2.247 ns) nets the engine's own `ring_clk` insertion (1.167 ns) against the enable's delay inside it, while the top's crossing bound ignores clock latency, so the model credits up to that insertion, more than the 0.925 ns miss.
 - The top's first post-route round took 77 minutes on the rebuild's first floorplan, three detailed routes for its antenna repair among them, and 45 minutes on the widened core; every round reruns the router's first passes.
-- On the rebuild's first floorplan the spine's clock net left the tree stage with 0.758 ns of slew at ss at its far loads, over the limit, and the first repair round split it; on the widened core it left with 0.615 ns. The tree stage does not bound it.
+- On the rebuild's first floorplan the spine's clock net left the tree stage with 0.758 ns of slew at ss at its far loads, over the limit, and the first repair round split it; on the widened core no round split it, and it read 0.615 ns after round 3. The tree stage does not bound it.
 - The final stages ran on copies of the build folder, each continued by make's content stamps; on the rebuild's first floorplan, round 4's database was the same byte for byte in each.
 - The spare registers are clocked: the engine's tree carries 7 more ungated leaves and 12 more delay cells than in release 1.2.
 - The engine's clock tree walk (`flow/common/clock_tree.tcl`) stays apart from the top's (`flow/btag_top/clock_util.tcl`).
