@@ -362,6 +362,62 @@ puts [format "setup eco: %d clock sinks after %.2f ns at ss, latest %.3f ns; %d 
 # as the repair rounds do
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -skip_pin_swap -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp -verbose
+
+# Keep the hold side of the engines' input budgets
+# The engine is signed off on inputs that reach its first cells no earlier
+# than its mean clock arrival, and the bus plan measures that side in flat
+# timing at ff. The top's hold repair cannot see it: it times an engine input
+# against the engine view's hold arc, about 0.45 ns below it. On the build of
+# the widened core, the load station under engine 0 had two clock leaves
+# 0.06 ns apart at ff, and the early leaf's bits reached the engine 0.005 ns
+# before its mean (bus plan, ff), though they held by 0.44 ns. Here an
+# input's earliest arrival at its pin at ff is set against the engine's mean:
+# the arrival at its clock pin at ff without the early derate of 0.95 that
+# the margins give, plus the middle of the fast view's min_clock_tree_path
+# and max_clock_tree_path rise values. On that build this estimate came 0.01
+# ns below the mean of flat timing. An input of a bus on clk that keeps less
+# than 0.06 ns gets one dlygate4sd1_1, about 0.11 ns at ff, beside its pin.
+set view [open build/btag_engine/abstract/btag_engine_ff_n40C_1v95.lib]
+set view_text [read $view]
+close $view
+set start [string first {pin("clk")} $view_text]
+set fast_latency {}
+foreach arc {min_clock_tree_path max_clock_tree_path} {
+    set found [string first $arc $view_text $start]
+    if {$start < 0 || $found < 0 || ![regexp -start $found {values\("([0-9.]+)"\)} $view_text -> latency]} {
+        error "setup eco: no $arc on the fast engine view's clk pin"
+    }
+    lappend fast_latency $latency
+}
+set fast_latency [expr {([lindex $fast_latency 0] + [lindex $fast_latency 1]) / 2.0}]
+set hold_side_aim 0.06
+set hold_side_cells 0
+foreach engine {u_engine_0 u_engine_1 u_engine_2 u_engine_3} {
+    set clock_early [get_property [get_pins $engine/clk] arrival_min_rise]
+    if {![string is double -strict $clock_early] || $clock_early > 1e20} {
+        error "setup eco: no clock arrival at $engine/clk"
+    }
+    set centre [expr {$clock_early / 0.95 + $fast_latency}]
+    set engine_box [[$block findInst $engine] getBBox]
+    foreach pin [get_pins [lmap bus {bc_valid bc_track* load_valid load_slots* load_set* load_cone*} {string cat $engine/ $bus}]] {
+        set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+        if {$early > 1e20} {
+            error "setup eco: no arrival at [get_full_name $pin]"
+        }
+        if {$early - $centre >= $hold_side_aim} {
+            continue
+        }
+        set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -net [get_full_name [get_nets -of_objects $pin]] \
+            -load_pins [list $pin] -location [list [ord::dbu_to_microns [$pin_box xMin]] [expr {[ord::dbu_to_microns [$engine_box yMin]] - 5.0}]] \
+            -buffer_name budget_hold -net_name budget_hold_net
+        incr hold_side_cells
+        puts [format "setup eco: %s reaches its pin %.3f ns after the engine's estimated mean at ff, delay cell added" \
+            [get_full_name $pin] [expr {$early - $centre}]]
+    }
+}
+puts "setup eco: $hold_side_cells engine inputs delayed for the hold side of their budget"
+
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
