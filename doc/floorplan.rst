@@ -27,7 +27,7 @@ Engine footprints                      1,159,808       4 x 820 x 353.6, from the
 
 This gives a core 1,754.4 um high, on the row grid, and a die of 3,400 by 1,776 um, 1.9 times as wide as tall. The specification holds the die to this area (6.04 mm\ :sup:`2`). The utilization is measured again on every placed database (``3_place_floorplan.rpt``). A change of the top's cell area by 10% moves the die height by about 25 um, and the die height follows a change of the engine's height almost one for one.
 
-The mended cone side added cells. On the rebuild at commit ec083a6, whose core was then inset 29.9 um on the west and east, the placed database held 430,229 um\ :sup:`2` of cells and 46,017 of taps over 4,699,993 um\ :sup:`2` of own core, 47.1%, over the target's one point. A taller die would break the die area, so the core was widened instead, to the 10 um inset of the north and south. That adds 69,404 um\ :sup:`2` of own core (4,769,397 in all), of which about 14,400 beside the outer engines holds no row, like the three channels. The top's placement on the widened core holds 429,582 um\ :sup:`2` of cells and 46,988 of taps, 46.4% (the widened core's build, ``3_place_floorplan.rpt``; closure record, Ninth pass).
+The top's own core is 4,769,397 um\ :sup:`2`, of which about 14,400 beside the outer engines holds no row, like the three channels. The delivered placement holds 429,582 um\ :sup:`2` of cells and 46,988 of taps over it, 46.4% (``3_place_floorplan.rpt`` of the delivered build).
 
 Regions
 -------
