@@ -152,8 +152,9 @@ build/%/5_6_eco.odb: build/%/5_6_eco.stamp
 	$(call run,ECO_ROUND=4 openroad -no_init -exit flow/common/eco.tcl,5_6_eco)
 
 # The top's fourth round ends with a setup repair on its own extraction,
-# which writes the round's database in its place
-build/btag_top/5_6_eco.stamp: flow/btag_top/setup_eco.tcl
+# then a hold repair on the setup repair's extraction, which writes the
+# round's database in its place
+build/btag_top/5_6_eco.stamp: flow/btag_top/setup_eco.tcl flow/btag_top/hold_eco.tcl flow/btag_top/eco_route.tcl
 build/btag_top/5_6_eco.odb: build/%/5_6_eco.odb: build/%/5_6_eco.stamp
 	$(call extract,5_5_eco,ss_100C_1v60)
 	$(call extract,5_5_eco,tt_025C_1v80)
@@ -164,6 +165,11 @@ build/btag_top/5_6_eco.odb: build/%/5_6_eco.odb: build/%/5_6_eco.stamp
 	$(call extract,5_6_eco_round4,tt_025C_1v80)
 	$(call extract,5_6_eco_round4,ff_n40C_1v95)
 	$(call run,openroad -no_init -exit flow/btag_top/setup_eco.tcl,5_6_setup)
+	mv build/$*/5_6_eco.odb build/$*/5_6_eco_setup.odb
+	$(call extract,5_6_eco_setup,ss_100C_1v60)
+	$(call extract,5_6_eco_setup,tt_025C_1v80)
+	$(call extract,5_6_eco_setup,ff_n40C_1v95)
+	$(call run,openroad -no_init -exit flow/btag_top/hold_eco.tcl,5_6_hold)
 
 # The final stage fills, writes the views and streams the GDS, then
 # extracts each corner and reports on the extracted wires
