@@ -113,12 +113,32 @@ source flow/btag_top/clock_util.tcl
 
 # Take a delay cell out of the clock tree, as the balance does: its loads
 # move to the net ahead of it, which is routed again
+# The antenna diodes on both nets go too. They were placed for the old wires,
+# beside the cell taken out, and the net ahead must otherwise still reach
+# them: on the first build that repaired hold after this stage, a diode left
+# 155 um from the delay cell that drove it made that net 0.122 pF, and a
+# configuration register's clock arrived at 6.173 ns at ss, over the 6.0 ns
+# insertion limit. The antenna repair after routing adds the diodes that the
+# new wires need.
 set clock_old_nets {}
+set diodes_removed 0
 proc take_out_delay_cell {name} {
-    global block clock_old_nets
+    global block clock_old_nets diodes_removed
     set inst [$block findInst $name]
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm X] getNet]
+    set diodes {}
+    foreach net [list $input_net $output_net] {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+                lappend diodes [$iterm getInst]
+            }
+        }
+    }
+    foreach diode [lsort -unique $diodes] {
+        odb::dbInst_destroy $diode
+        incr diodes_removed
+    }
     foreach iterm [$output_net getITerms] {
         if {[$iterm getInst] ne $inst} {
             $iterm disconnect
@@ -271,6 +291,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 puts "setup eco: $taken_off delay cells taken off the paths of sinks after 5.9 ns"
+puts "setup eco: $diodes_removed antenna diodes taken off with the delay cells"
 
 # Speed up the clock's latest sinks
 # Flat timing holds the clock's insertion delay through both levels to
