@@ -206,7 +206,7 @@ The flow's reports of the tree (``4_cts_clock.txt``) come from a session with al
 Routing and finish
 ------------------
 
-Both levels route with ``flow/common/route.tcl``: global routing with layer adjustments of 0.3, 0.3, 0.2, 0.15 and 0.15 from met1 up, repair of slew, load, setup and hold on global-route parasitics, antenna repair with a 30% ratio margin, then detailed routing at a fixed thread count, with up to three rounds of antenna repair. ``flow/common/eco.tcl`` repairs the routed database: it reads a SPEF that ``flow/common/extract.tcl`` writes in a session of its own, sizes up every driver over 90% of the level's slew limit (1.5 ns in the engine, 0.75 ns at the top), balances the top's clocks, repairs hold, and routes the touched nets again, in four rounds. At the top, ``flow/btag_top/setup_eco.tcl`` then hangs the four engines' ``scan_en`` pins on buf_16 repeaters of their own from the port's buffer (the placement's repair buffers the enable as one long chain through the top's scan flops). It takes ``clk``'s delay cells out where the balance counted them wrongly: each one whose net to its single load reaches 0.5 ns of slew at ss (legalized away from its load, its wire detours), then the one nearest each sink that still arrives after 5.9 ns at ss, an engine's sinks counted with the latency of its view, and it sizes up any clock cell on a path to a sink after 5.85 ns whose net has over 0.3 ns of slew. It then sizes up the drivers of the paths that still miss setup at any corner, with 0.1 ns to spare, on the fourth round's extraction, repairs the hold that this costs, and routes the touched nets again, with the nets of the cells beside the new and resized ones. The setup repair only resizes cells, since a new buffer's net would be timed without wire; the clock edits are timed on the parasitics that the edited nets keep until the final extraction. ``flow/common/finish.tcl`` fills the rows and the metal layers (met1 to met4 for the engine, met1 to met5 for the top), extracts the parasitics and streams the GDS, which for the top takes in the SRAMs' and the engine's layouts.
+Both levels route with ``flow/common/route.tcl``: global routing with layer adjustments of 0.3, 0.3, 0.2, 0.15 and 0.15 from met1 up, repair of slew, load, setup and hold on global-route parasitics, antenna repair with a 30% ratio margin, then detailed routing at a fixed thread count, with up to three rounds of antenna repair. ``flow/common/eco.tcl`` repairs the routed database: it reads a SPEF that ``flow/common/extract.tcl`` writes in a session of its own, sizes up every driver over 90% of the level's slew limit (1.5 ns in the engine, 0.75 ns at the top), balances the top's clocks, repairs hold, and routes the touched nets again, in four rounds. At the top, ``flow/btag_top/setup_eco.tcl`` then hangs the four engines' ``scan_en`` pins on buf_16 repeaters of their own from the port's buffer (the placement's repair buffers the enable as one long chain through the top's scan flops). It takes ``clk``'s delay cells out where the balance counted them wrongly: each one whose net to its single load reaches 0.5 ns of slew at ss (legalized away from its load, its wire detours), then the one nearest each sink that still arrives after 5.9 ns at ss, an engine's sinks counted with the latency of its view, and it sizes up any clock cell on a path to a sink after 5.85 ns whose net has over 0.3 ns of slew. It then sizes up the drivers of the paths that still miss setup at any corner, with 0.1 ns to spare, on the fourth round's extraction. It puts a dlygate4sd1_1 beside each engine input on ``clk`` whose earliest arrival at ff comes less than 0.06 ns after the engine's mean clock arrival, which it estimates from the arrival at the engine's clock pin and the fast view's tree latency, so that the hold side of the engine's port budgets holds (bus plan document, Port budgets). It then repairs hold and routes the touched nets again, with the reset net of one named register routed from scratch, because the detailed router otherwise stops on that register's pin (DRT-1231). The setup repair only resizes cells, since a new buffer's net would be timed without wire; the clock edits are timed on the parasitics that the edited nets keep until that stage's own extraction. ``flow/btag_top/hold_eco.tcl`` then reads that extraction, repairs hold at every corner with the shift enable free, and routes the touched nets again. Both stages end in ``flow/btag_top/eco_route.tcl``, which legalizes only the new and resized cells and routes their nets. ``flow/common/finish.tcl`` fills the rows and the metal layers (met1 to met4 for the engine, met1 to met5 for the top), extracts the parasitics and streams the GDS, which for the top takes in the SRAMs' and the engine's layouts.
 
 Running
 -------

@@ -51,3 +51,6 @@ widened core: setup stage at commit 3cc98a4,btag_top,5_6_setup (stopped: DRT-123
 widened core: setup stage at commit 1329f2c,btag_top,5_6_setup (0 markers; failed at its end with its script replaced while it ran),7bbb4b0,not reached,not reached,not reached,0,0,not recorded,46.4% placed,closure.rst
 widened core: engine signed off beside the project folder (commit 87c0c54),btag_engine,6_final (SIGNOFF PASS 29 checks; lock compared),62c49f9,0.945,0.000,0.057 (ff),0,0,149362 (cells),50.5% placed; 54.4% final,closure.rst
 widened core: top at commit e239000,btag_top,6_final (SIGNOFF PASS 30 checks in its --record run; flat timing passes; bus plan misses 1 of 36 rows),7bbb4b0,0.037,0.000,0.036 (ff),0,0,554220 (cells),46.4% placed; 49.0% final; densest placed square 77.1%,closure.rst
+hold side of the input budgets: top at commit 493a3bc,btag_top,6_final (SIGNOFF FAIL: slack; hold -0.001 ns at ff on a configuration scan path; bus plan passes; flat timing fails the same path),7bbb4b0,0.035,0.000,-0.001 (ff),0,0,554310 (cells),46.4% placed,closure.rst
+hold stage: top at commit 094b13d,btag_top,6_final (SIGNOFF PASS 30 checks in its --record run; bus plan passes; flat timing fails clk insertion 6.173 ns at ss),7bbb4b0,0.035,0.000,0.050 (ff),0,0,554360 (cells),46.4% placed,closure.rst
+hold stage: top at commit 016e0f9,btag_top,6_final (SIGNOFF PASS 30 checks in its --record run; every project check passes),7bbb4b0,0.049,0.000,0.050 (ff),0,0,554334 (cells),46.4% placed; 49.0% final; densest placed square 77.1%,closure.rst

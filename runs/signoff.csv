@@ -18,19 +18,19 @@ btag_engine,wire_length_um,450992
 btag_top,bench_cycles,9594
 btag_top,bench_decision_latency,13
 btag_top,bench_tracks_per_cycle,1
-btag_top,cell_area_um2,554215
+btag_top,cell_area_um2,554334
 btag_top,core_area_um2,5.92921e+06
 btag_top,die_area_um2,6.0384e+06
 btag_top,excepted_endpoints,19046
 btag_top,exceptions,10
-btag_top,hold_slack_ns,0.035853
+btag_top,hold_slack_ns,0.050358
 btag_top,max_delays_ns,78.75
 btag_top,period_ns,12.5
-btag_top,power_mw,130.907
-btag_top,setup_slack_ns,0.037167
+btag_top,power_mw,130.908
+btag_top,setup_slack_ns,0.04875
 btag_top,synth_cells,44575
 btag_top,timed_endpoints,38699
-btag_top,wire_length_um,2.98968e+06
+btag_top,wire_length_um,2.98961e+06
 btag_top_eco,bench_cycles,9594
 btag_top_eco,bench_decision_latency,13
 btag_top_eco,bench_tracks_per_cycle,1

@@ -2,11 +2,11 @@
 
 Acton-BTAG is the track-impact b-jet tagger of a second-level trigger processor chip. It pairs a 48-bit track stream with a 32-bit calorimeter cone stream event by event, corrects each track's impact parameter for the beam spot with a pipelined CORDIC, scales it by its resolution, looks up the log-probabilities of its significance, and broadcasts it to four hardened cone engines. Each engine gathers the tracks inside its cones, keeps the 16 most significant of each cone, and returns the sums from which the top tags every cone and sends one 32-bit decision per event. It runs at 80 MHz in sky130hd, sustains one track a cycle, and decides 13 cycles after an event's last track leaves its buffer.
 
-![Final top level on the widened core, commit e239000](runs/btag_top_6_final.png)
+![Final top level on the widened core, commit 016e0f9](runs/btag_top_6_final.png)
 
 The top, `btag_top`, holds the shared logic and seven SRAMs, and four instances of the cone engine `btag_engine` sit in a row along its north edge. The design is specified in `doc/`: the interface (`doc/interface.rst`), the plan with its budgets and outline (`doc/spec.rst`), the floorplan and clock trees (`doc/floorplan.rst`), the bus plan with the engine's port budgets and pin order (`doc/bus_plan.rst`), the integration notes and the design review.
 
-Both levels were rebuilt from an empty build folder with RTL that carries the mended cone side (each engine loads all of an event's queued cones in one edge, and the event record queue holds 32 records) and the two-track tag rule, which until then was a metal-only change. The top was then laid out again from its floorplan on a core widened within the same die, which holds its placed utilization at 46.4%. Both levels are signed off (SIGNOFF PASS, the engine with 29 checks and the top with 31) and pass flat timing in every mode and corner, and the top's floorplan check now passes. One project check misses: the bus plan, where the load bus into `u_engine_0` misses the hold side of its port budget by 5 ps at ff (Status). Release 1.2 remains the last tagged release.
+Both levels were rebuilt from an empty build folder with RTL that carries the mended cone side (each engine loads all of an event's queued cones in one edge, and the event record queue holds 32 records) and the two-track tag rule, which until then was a metal-only change. The top was then laid out again from its floorplan on a core widened within the same die, which holds its placed utilization at 46.4%. Both levels are signed off (SIGNOFF PASS, the engine with 29 checks and the top with 31), pass flat timing in every mode and corner, and pass every project check, the floorplan and the bus plan among them. Release 1.2 remains the last tagged release.
 
 ## Outline
 
@@ -19,19 +19,19 @@ The specification derives both outlines (Floorplan, Outline) from the first plac
 
 ## Targets and results
 
-Figures come from the widened core's build. The base rebuild (`make -j2 signoff`, `THREADS=8`, from an empty build folder at commit 34cd47a) gave both synthesis netlists and the engine; the top was then built again from its floorplan at commit 87c0c54 by make's content stamps, and its setup stage and final stage ran at commit e239000 on a copy of that build folder, with round 4 run again in it (closure record, Seventh to Ninth passes). The later commits change no flow file. The top's sign-off and the project checks ran at commit e239000 in a clean checkout beside the project folder; the engine's sign-off ran at commit 87c0c54 on the unchanged engine. Timing figures are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns of setup uncertainty unless a corner is named, on the sign-off runs' extracted parasitics. Paths through the SRAMs rest on their typical-only views and are estimates.
+Figures come from the hold stage build. The base rebuild (`make -j2 signoff`, `THREADS=8`, from an empty build folder at commit 34cd47a) gave both synthesis netlists and the engine; the top was then built again from its floorplan at commit 87c0c54 by make's content stamps, and its fourth round, setup stage, hold stage and final stage ran at commit 016e0f9 on a copy of that build folder (closure record, Seventh to Tenth passes). The later commits change no flow file. The top's sign-off and the project checks ran at commit 016e0f9 in a clean checkout beside the project folder; the engine's sign-off ran at commit 87c0c54 on the unchanged engine. Timing figures are at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns of setup uncertainty unless a corner is named, on the sign-off runs' extracted parasitics. Paths through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/btag_engine.toml`, `runs/signoff_btag_engine_widened.txt` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` comparing the figures that the run before recorded (SIGNOFF PASS, 30 checks) | `signoff run signoff/btag_top.toml`, `runs/signoff_btag_top_widened.txt`; `--record` run: `runs/signoff_btag_top_widened_record.txt` |
-| Top setup and hold | slack >= 0 | +0.037 ns, +0.036 ns at ff | top sign-off `slack` |
-| Flat setup and hold through both levels | slack >= 0 in every mode | functional +0.037 ns, hold +0.036 ns at ff; shift mode +3.261 ns, hold +0.036 ns at ff | `make check-flat-timing`, `runs/flat_timing_summary_widened.txt` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` comparing the figures that the run before recorded (SIGNOFF PASS, 30 checks) | `signoff run signoff/btag_top.toml`, `runs/signoff_btag_top_hold_stage.txt`; `--record` run: `runs/signoff_btag_top_hold_stage_record.txt` |
+| Top setup and hold | slack >= 0 | +0.049 ns, +0.050 ns at ff | top sign-off `slack` |
+| Flat setup and hold through both levels | slack >= 0 in every mode | functional +0.049 ns, hold +0.050 ns at ff; shift mode +3.261 ns, hold +0.050 ns at ff | `make check-flat-timing`, `runs/flat_timing_summary_hold_stage.txt` |
 | Engine alone, setup and hold | slack >= 0 | +0.945 ns, +0.057 ns at ff (sign-off and flat timing alike) | engine sign-off, `make check-flat-timing-engine` |
 | Engine clock insertion and skew | at most 6.0 ns and 0.7 ns | `clk` 2.728 ns and 0.285 ns at ss, `ring_clk` 1.167 ns and 0.029 ns | `make check-flat-timing-engine` |
-| Clock insertion and skew through both levels | at most 6.0 ns and 0.7 ns | `clk` 5.991 ns and 0.551 ns, `ring_clk` 2.810 ns and 0.261 ns | `make check-flat-timing` |
-| Port budgets, bus plan | project's budgets | 35 of 36 rows hold; the load bus into `u_engine_0` misses its hold side by 0.005 ns at ff (flat hold there +0.44 ns), a miss | `make check-bus-plan` |
-| Static IR drop | 3% per rail (top 2%, engine 1%) | VPWR 0.046%, VGND 0.026% through both levels; both levels pass sign-off's `ir` | sign-off `ir`, `make check-ir`, `runs/ir_drop_summary_widened.txt` |
+| Clock insertion and skew through both levels | at most 6.0 ns and 0.7 ns | `clk` 5.991 ns and 0.535 ns, `ring_clk` 2.810 ns and 0.261 ns | `make check-flat-timing` |
+| Port budgets, bus plan | project's budgets | 36 of 36 rows hold; least hold side 0.049 ns at ff | `make check-bus-plan`, `runs/bus_plan_summary_hold_stage.txt` |
+| Static IR drop | 3% per rail (top 2%, engine 1%) | VPWR 0.046%, VGND 0.026% through both levels; both levels pass sign-off's `ir` | sign-off `ir`, `make check-ir`, `runs/ir_drop_summary_hold_stage.txt` |
 | Power on the workload |  | engine 6.81 mW, top 130.91 mW with its four engines | sign-off `power` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | Engine die area | at most 290,000 um2 | 289,952 um2 | sign-off `goals` |
@@ -81,26 +81,28 @@ The two-track tag rule was first made as a metal-only change of the routed top, 
 
 ## Status
 
-Closed: the specification with the mended cone side, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, the bench at 3, 4 and 5 cones an engine, scan at both levels with the top's chains through the engines and the scan enable timed in the shift mode, and both levels rebuilt, the top on its widened core, closed in every mode and corner, and signed off, with the project's checks on the final layouts. The closure work and its builds are in the closure record (`runs/closure.rst`, Seventh to Ninth passes for the rebuild).
+Closed: the specification with the mended cone side, the reference model, the RTL at full size, the testbench with twelve passing runs at 100% line and branch coverage and every reset at its minimum length after random traffic, the bench at 3, 4 and 5 cones an engine, scan at both levels with the top's chains through the engines and the scan enable timed in the shift mode, and both levels rebuilt, the top on its widened core, closed in every mode and corner, and signed off, with every project check passing on the final layouts. The closure work and its builds are in the closure record (`runs/closure.rst`, Seventh to Tenth passes for the rebuild).
 
-Open: `make check-bus-plan` fails on one of its 36 rows. The load bus into `u_engine_0` reaches the engine's first cells 0.005 ns before the hold side of its port budget allows at ff (0.029 ns to spare at ss), while flat timing holds those paths by 0.44 ns. The rebuild's first floorplan held this row; what moved it on this build was not traced, and it was not repaired, because a repair reruns round 4, the setup stage and sign-off. Every other project check passes. `signoff/pending` lists nothing: both levels reach SIGNOFF PASS, and the miss is not one of sign-off's items.
+Open: nothing that the specification or the project's checks ask for. Both levels reach SIGNOFF PASS, every project check passes on the final layouts, and `signoff/pending` lists nothing.
 
 Weaknesses and what was not run:
 
-- The loop from the sequencer's exit decision to each engine's loader and back to the queue crosses the die twice. It is the top's worst path from placement on; the setup stage after the fourth repair round sizes its drivers, and its worst endpoint, a queue entry's clock-gate enable, ends at +0.037 ns.
+- The loop from the sequencer's exit decision to each engine's loader and back to the queue crosses the die twice. It is the top's worst path from placement on; the setup stage after the fourth repair round sizes its drivers, and its worst endpoint, a queue entry's clock-gate enable, ends at +0.049 ns.
 - The clock's insertion through both levels is 5.991 ns at ss, 9 ps inside the 6.0 ns limit. The tree on the widened core came out 0.3 ns slower than on the rebuild's first floorplan, and the repair rounds' balance adds delay that it does not count where the legalizer puts a delay cell away from its load and the router detours: after round 3, configuration registers arrived at 7.3 ns. The setup stage mends the result (delay cells taken off detoured wires and off late sinks' paths, and put back where a group falls early); the balance itself is not mended, since that reruns every round (closure record, Ninth pass).
-- The setup stage's clock edits are timed on the parasitics that the edited nets keep until the final extraction, and the delay it puts back aims 0.2 ns before the target because its estimate leaves out the wire routed later. Its take-out of a delay cell repeats the balance's (`flow/btag_top/clock_eco.tcl`), which could not move to a shared file without rerunning the tree stage and every round.
-- The setup stage routes one named net again from scratch, the reset net of `u_slice_0.g_threshold[0].threshold[3]`, because the detailed router otherwise stops on that register's SET_B pin without an access point (DRT-1231), 68 um from any edited cell. That is a pin of this build's layout; no general cure was found (closure record, Ninth pass).
-- The setup stage (`flow/btag_top/setup_eco.tcl`) repeats the legalization and routing of the repair rounds (`flow/common/eco.tcl`), because folding them into one file would have rerun every round of this build. It also gives the engines' shift enables their own repeaters, because the placement's repair had buffered the enable as one chain of some 45 buffers; the top's own scan flops stay on that chain.
+- The setup stage's clock edits are timed on the parasitics that the edited nets keep until the hold stage's extraction, and the delay it puts back aims 0.2 ns before the target because its estimate leaves out the wire routed later. The hold stage repairs hold alone and does not judge the clock's insertion: on the build before the setup stage took antenna diodes out with its delay cells, sign-off passed while flat timing read `clk` at 6.173 ns at ss, over the 6.0 ns limit, at a configuration register whose clock net still ran out to a diode 155 um away (closure record, Tenth pass). The three delay cells that the setup stage put back on that register's branch stand 72 to 106 um (Manhattan) from the leaf buffer that they were put beside, where legalization moved them. The setup stage's take-out of a delay cell repeats the balance's (`flow/btag_top/clock_eco.tcl`), which could not move to a shared file without rerunning the tree stage and every round.
+- The setup and hold stages route one named net again from scratch, the reset net of `u_slice_0.g_threshold[0].threshold[3]`, because the detailed router otherwise stops on that register's SET_B pin without an access point (DRT-1231), 68 um from any edited cell. That is a pin of this build's layout; no general cure was found (closure record, Ninth pass).
+- The setup and hold stages end in `flow/btag_top/eco_route.tcl`, which repeats the legalization and routing of the repair rounds (`flow/common/eco.tcl`), because folding them into one file would have rerun every round of this build. The setup stage also gives the engines' shift enables their own repeaters, because the placement's repair had buffered the enable as one chain of some 45 buffers; the top's own scan flops stay on that chain.
+- The setup stage keeps the hold side of the engines' input budgets on an estimate of each engine's mean clock arrival: the arrival at its clock pin without the early derate, whose 0.95 is written in the script and not read from the constraints, plus the middle of the fast view's tree latencies. On the widened core's layout the estimate came 0.010 to 0.012 ns below flat timing's mean, so the stage aims at 0.06 ns; the least hold side left on the delivered layout is 0.049 ns, on an input that the stage did not delay (bus plan document, Port budgets).
+- The hold stage (`flow/btag_top/hold_eco.tcl`) repeats the setup stage's opening (loading, parasitics, the masters list), and the setup stage's reading of the fast engine view repeats `engine_view_latency` of `flow/btag_top/clock_util.tcl`, which reads the slow view alone. A shared file would rerun round 4 and the setup stage, and a change to `clock_util.tcl` the tree stage and every round.
 - The top's own core, which the utilization counts, includes some 14,400 um2 beside the outer engines where the keep-out leaves no row, as it includes the three channels.
 - On the layout of commit fdb6223, sign-off's `slack` passed the shift enable's path into engine 0 when flat timing missed it by 0.925 ns (closure record, Eighth pass). Read from the engine's slow-corner view, not traced in a timing run: its setup arc from `scan_en` to `ring_clk` (2.247 ns) nets the engine's own `ring_clk` insertion (1.167 ns) against the enable's delay inside it, while the top's crossing bound ignores clock latency, so the model credits up to that insertion, more than the 0.925 ns miss.
 - The top's first post-route round took 77 minutes on the rebuild's first floorplan, three detailed routes for its antenna repair among them, and 45 minutes on the widened core; every round reruns the router's first passes.
 - On the rebuild's first floorplan the spine's clock net left the tree stage with 0.758 ns of slew at ss at its far loads, over the limit, and the first repair round split it; on the widened core no round split it, and it read 0.615 ns after round 3. The tree stage does not bound it.
-- The final stages ran on copies of the build folder, each continued by make's content stamps; on the rebuild's first floorplan, round 4's database was the same byte for byte in each.
+- The final stages ran on copies of the build folder, each continued by make's content stamps; round 4's database was the same byte for byte in each copy of a floorplan's build, and the setup stage's in the two builds that ran one script (closure record, Tenth pass).
 - The spare registers are clocked: the engine's tree carries 7 more ungated leaves and 12 more delay cells than in release 1.2.
 - The engine's clock tree walk (`flow/common/clock_tree.tcl`) stays apart from the top's (`flow/btag_top/clock_util.tcl`).
 - The tag-rule tests in the bench come from the metal-only change's bench patch, whose author had seen the first lines of that change's RTL patch. The segments for the two cone-side faults were written without reading the mended RTL.
-- `make signoff` did not run as one command on the rebuild or on the widened core; its steps ran one by one (closure record, Eighth and Ninth passes). `make handoff` ran after them in the same checkout, proved both final stages up to date, ran no flow stage and wrote every view.
+- `make signoff` did not run as one command on the rebuild, on the widened core or on the hold stage build; its steps ran one by one (closure record, Eighth to Tenth passes). `make handoff` ran after them in the same checkout, proved both final stages up to date, ran no flow stage and wrote every view.
 - The top's plain sign-off run wrote its results to a folder of its own (`--out`), while the project checks read the `--record` run's extraction.
 
 ## Releases
